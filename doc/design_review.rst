@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed twice before its RTL was written, each time against the requirements alone, by working concrete
+cases through it. Each row gives the failing case, its severity, the fix that the plan or this specification now holds,
+and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An 8 x 8 PU makes its last half-stage accumulation at cycle 33, but predictors were due at cycle 60, so the
+       turnaround came to about 32 cycles against 8.
+     - high
+     - Predictor list due within 20 cycles of the start, half-stage rates within 30. The sequencer delays a PU's half
+       stage rather than lengthen its turnaround. The line copy is off the predictor path.
+     - ``sizes`` with the RTL turnaround assertion, and ``TURNAROUND_MAX`` over every size
+   * - R2
+     - Macro channels of 8 um leave rows that the tap step leaves empty, so channel registers lie over 30 um from a tap,
+       and the north edge had no room for the fill registers.
+     - high
+     - Channels of 12 um, a tap placed in every channel row by the floorplan script, north port registers in the gap
+       between the reference band and the collocated file.
+     - ``signoff run --early`` in CI, and the floorplan check
+   * - R3
+     - A core reset with 18 of 36 window beats delivered left the fetch engine resuming at beat 19, out of step for good.
+     - high
+     - ``rst_core_n`` is the encoder pipeline's reset, shared with the stream partners, and all streams restart at a
+       picture start after it. A control reset alone leaves the core running.
+     - ``core_reset`` and ``ctl_reset``
+   * - R4
+     - With registered readies, ``src_ready`` still read 1 at the first edge of the reset, so the partner counted a beat
+       that the reset discarded.
+     - medium
+     - Every ready and valid falls in the cycle its reset is asserted and rises no earlier than the first cycle after it
+       ends.
+     - bench assertion on every port in ``core_reset`` and ``ctl_reset``
+   * - R5
+     - Records carry no slice mark and a control write takes about 24 ns, so the first PUs of a new slice were costed with
+       the old lambda, tables and distances.
+     - medium
+     - Two configuration banks, named by each record. A write to a bank in use is dropped and sets a sticky bit.
+     - ``slice``
+   * - R6
+     - Gated units kept random start states, because their clock gates were closed during the synchronous reset.
+     - medium
+     - Clock gates are held open while their domain is in reset.
+     - gate-level simulation from random starts, and the four-state reset simulation
+   * - R7
+     - With ``scan_en`` held at 1 the timer passes no edge through a clock gate, so shift hold behind the gates went
+       unrepaired, and scan ports had no delays.
+     - medium
+     - The flow's shift constraints leave ``scan_en`` free, sign-off's shift mode holds it at 1, and ``shift.sdc`` gives
+       the scan ports delays.
+     - sign-off timing in shift mode at FF, and ``--early`` in both modes
+   * - R8
+     - From a south-east clock entry to the farthest reference macro, an RVT tree at SS came to about 355 ps against
+       350.
+     - medium
+     - Entry at the middle of the south edge, LVT clock buffers and gates, clock wires estimated on M5.
+     - the insertion and skew report at every corner
+   * - R9
+     - The preceding PU's write-back cannot arrive before the next record is taken, so a neighbor is missing in three of
+       four 16 x 16 PUs.
+     - medium
+     - The list is defined as an estimate from motion written back before the record, and the result carries the
+       predictor's vector as well as its index.
+     - model against RTL with the bench's write-back timing, and ``writeback``
+   * - R10
+     - A winner-dependent window origin put quarter-stage reads off the tile grid, so the quarter stage ran at half rate.
+     - medium
+     - The origin is fixed for both stages. The winner sets only phases and integer steps, and the first quarter read is
+       held until the winner is known.
+     - ``pu16_cycles`` from ``workload``
+   * - R11
+     - Lanes at -1/2 and +1/2 vertical together need nine rows, so five two-row reads, not four.
+     - low
+     - Five reads a stage, 172 cycles for 16 x 16.
+     - ``pu16_cycles``
+   * - R12
+     - At 128 samples wide, B0 of a row's first CTU read a line column that still held the row two above.
+     - low
+     - At the first CTU of a row every buffer not yet copied is copied first.
+     - ``widths`` at 64, 128 and 200
+   * - R13
+     - The macro views are typical-only, so sign-off requires a 10% derate on them.
+     - low
+     - 10% derate on the macros; figures that rest on them are marked as estimates.
+     - sign-off ``sdc`` check
+   * - R14
+     - 11,500 scan flops alone take about 4,200 um2, so the first area estimate was too small.
+     - low
+     - Regions are placed as fractions of an outline sized from the first synthesis.
+     - cell count and area of the first synthesis in ``runs/``
+   * - R15
+     - The control port must carry lambda, but lambda was derived from QP.
+     - low
+     - Lambda is a bank register, and QP is held in the bank and returned with each result.
+     - ``slice`` (lambda write checked through costs)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - PU B, right of PU A, is taken while A's motion is pending, so B's predictor 0 is the above vector. If mode
+       decision coded the result's index without deriving the list again, the decoder would use A's final vector and
+       reconstruct a different motion.
+     - high
+     - The result's predictor vector and index are estimates, and mode decision must derive the list from final motion
+       and recompute the index and difference before coding.
+     - interface document (Result link); ``writeback`` checks the estimate
+   * - S2
+     - With no last-write-back mark, a buffer of a partial bottom-row CTU (48 of 64 blocks) or of an all-intra CTU was
+       never recycled, and the encoder stopped.
+     - high
+     - A ``ctu_last`` flag in the write-back record, sent once for every CTU. Recycling waits for it.
+     - ``widths`` (partial CTUs), ``writeback`` (intra CTU)
+   * - S3
+     - At a row start, the row's last CTU was copied into the line while its bottom write-backs were still pending, and
+       the late write-backs never reached the line.
+     - high
+     - At a row start the sequencer waits for ``ctu_last`` of both buffered CTUs and copies both bottom rows before the
+       first predictor read.
+     - ``widths`` with late write-backs
+   * - S4
+     - The first PU of a CTU could read collocated motion of the next CTU before it was filled, and so use the previous
+       CTU's motion.
+     - medium
+     - A filled flag for each collocated slot, and the presence check includes the next slot when C0 lies there.
+     - ``writeback`` (C0 in the next CTU with a late collocated fill)
+   * - S5
+     - Neighbors in the previous slice were used, with their reference indices read under the new slice's distances.
+     - medium
+     - Each bank holds the slice's first CTU, and neighbors in CTUs before it are unavailable.
+     - ``writeback`` and ``slice``
+   * - S6
+     - A registered ``result_ready`` is seen a cycle late, so one result was transferred twice.
+     - high
+     - ``result_ready`` drives the next state of the result register directly, the one exception to registering every
+       port at the pin. About 436 ps remain for that logic after the 380 ps budget and 25 ps uncertainty.
+     - ``stalls`` with random ``result_ready``; port timing at sign-off

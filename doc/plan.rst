@@ -1,0 +1,321 @@
+Tekapo-FME plan
+===============
+
+Tekapo-FME refines the integer motion vector of each prediction unit (PU) of a 4K60 HEVC encoder to quarter-sample
+accuracy and returns the refined vector, its cost and the predictor estimate to mode decision. It sits between integer
+motion search (west) and mode decision (east), takes reference windows and collocated motion from the fetch engine
+(north), and is configured over a register port on its own clock (south). It is one flat level, ``tekapo_fme``, in ASAP7
+at 1.188 GHz, with 17 SRAM macros. Ports, records and registers are in ``interface.rst``.
+
+Operation
+---------
+
+A PU record is taken when no PU is in flight. Once its reference window, its source CTU and the collocated motion it
+needs are present, the PU runs two stages on one datapath:
+
+1. The half stage scores the integer position and the eight half-sample positions around it. The predictor builder and
+   the rate unit run beside it, and the compare tree picks the half-stage winner.
+2. The quarter stage scores the eight quarter-sample positions around the half-stage winner. The final choice is the
+   cheapest of the half-stage winner and these eight, with its predictor index.
+
+The result is then sent, and the next PU can be taken. One PU is in flight at a time.
+
+Units
+~~~~~
+
+==========================  ================================================================================
+Module                      Function
+==========================  ================================================================================
+``tekapo_fme``              ports and their registers, unit instances, scan ports
+``fme_sequencer``           record intake, CTU switch, presence checks, stage control, lane positions
+``fme_source_buffer``       source fill, two CTU buffers, a 4-sample row segment a cycle
+``fme_reference_buffer``    window fill, two buffers of four banks, 256-bit read register
+``fme_collocated_buffer``   collocated fill, two CTU slots, reads
+``fme_motion_store``        above-row line, current-CTU buffers, valid bits, write-back intake, line copy
+``fme_predictor``           neighbor and collocated reads, availability, scaling, pruning, two-entry list
+``fme_lane``                interpolation for one position, then ``fme_satd`` (``LANES`` instances)
+``fme_satd``                residual, 4x4 Hadamard, absolute sum, accumulation over the PU
+integer scorer              a ninth ``fme_satd`` without filters, for the integer position
+``fme_rate``                MVD bits against both predictors, lambda-weighted rate, predictor choice
+``fme_compare``             minimum cost with the tie rules, half-stage and final winner
+``fme_result``              96-bit result record and its output register
+``fme_control_port``        ``clk_ctl`` front end and the four-phase handshake
+``fme_registers``           configuration banks, status and performance registers
+wrappers                    ``fme_sram_256x64``, ``fme_sram_256x128``, ``fme_regfile_64x64``,
+                            ``fme_clock_gate``, ``fme_sync``, ``fme_reset_sync``
+==========================  ================================================================================
+
+Candidate positions
+-------------------
+
+Positions are offsets (dx, dy) in quarter samples from the integer vector (4 mv_x, 4 mv_y). Candidate 0 is the integer
+position, scored by the integer scorer in the half stage. Candidates 1 to 8 are the lanes' positions, in this order:
+
+=====  ===================  ==================================
+Lane   Half stage (dx, dy)  Quarter stage (dx, dy)
+=====  ===================  ==================================
+0      (-2, -2)             (hx - 1, hy - 1)
+1      (0, -2)              (hx, hy - 1)
+2      (2, -2)              (hx + 1, hy - 1)
+3      (-2, 0)              (hx - 1, hy)
+4      (2, 0)               (hx + 1, hy)
+5      (-2, 2)              (hx - 1, hy + 1)
+6      (0, 2)               (hx, hy + 1)
+7      (2, 2)               (hx + 1, hy + 1)
+=====  ===================  ==================================
+
+(hx, hy) is the half-stage winner, one of the nine half-stage positions, so every quarter-stage offset lies in -3 to 3.
+With ``LANES`` = 4, lane k scores positions k and k + 4 of a stage in two rounds. The final vector is
+(4 mv_x + dx, 4 mv_y + dy).
+
+Interpolation
+-------------
+
+Prediction samples are the standard's 8-bit uni-prediction luma samples, as in the HEVC motion estimation thesis, section
+2.3.5.5 (Table 2.9, equations 2.18 to 2.22), and ITU-T H.265, clause 8.5.3.3.3. An offset d in -3 to 3 splits into an
+integer step i = floor(d / 4) and a phase f = d - 4i in 0 to 3. The filters, applied at sample offsets -3 to 4 from the
+integer position plus the step, are:
+
+=====  ==========================================
+Phase  Coefficients, taps -3 to 4
+=====  ==========================================
+1      -1, 4, -10, 58, 17, -5, 1, 0
+2      -1, 4, -11, 40, 40, -11, 4, -1
+3      0, 1, -5, 17, 58, -10, 4, -1
+=====  ==========================================
+
+For a prediction sample with phases (fx, fy), where A are reference samples:
+
+- fx = fy = 0: the sample is A.
+- fx > 0, fy = 0: h = sum of c(fx) A along the row; the sample is clip((h + 32) >> 6).
+- fx = 0, fy > 0: v = sum of c(fy) A along the column; the sample is clip((v + 32) >> 6).
+- fx > 0, fy > 0: h as above for each of the eight rows, 16-bit signed, then v = (sum of c(fy) h) >> 6, and the sample is
+  clip((v + 32) >> 6).
+
+clip() limits to 0 to 255, and >> is an arithmetic shift. Horizontal filtering comes first.
+
+Reference samples come from the PU's window, whose sample (0, 0) is the picture sample (x + mv_x - 4, y + mv_y - 4).
+Prediction sample (i, j) of the PU, for offset (dx, dy), is centered on window sample (4 + i + ix, 4 + j + iy), with
+(ix, fx) and (iy, fy) from dx and dy.
+
+SATD
+----
+
+The distortion is the sum of absolute transformed differences of the PU's 4 x 4 blocks, as in the HEVC motion estimation
+thesis, section 5.1 (equations 5.2 to 5.10). For each block the residual D = source - prediction (9-bit signed) is
+transformed with T = H D H, where H is the 4 x 4 Hadamard matrix with rows (1, 1, 1, 1), (1, 1, -1, -1),
+(1, -1, -1, 1), (1, -1, 1, -1). The block's SATD is (sum of |T| + 1) >> 1, at most 32,640. The PU's SATD is the sum over
+its blocks, at most 23 bits for 64 x 64. Row order in H does not change the result.
+
+Rate
+----
+
+Rates follow the HEVC motion estimation thesis, sections 4.3 and 5.4, with the standard's binarization of the motion
+vector difference (ITU-T H.265, clause 9.3.3, and Exp-Golomb order 1). For candidate vector m and predictor p, the
+difference d = m - p is taken for each component (15-bit signed). The bits of a component, in 1/16 bit, with the costs
+of the bank's ``RATE_MVD`` register (g0 for ``abs_mvd_greater0_flag``, g1 for ``abs_mvd_greater1_flag``), are:
+
+- d = 0: g0[0].
+- \|d\| = 1: g0[1] + g1[0] + 16 (sign).
+- \|d\| >= 2: g0[1] + g1[1] + 16 + 16 E(\|d\| - 2), where E(v) = 2 floor(log2((v >> 1) + 1)) + 2 is the length of the
+  order-1 Exp-Golomb code of v.
+
+The bits of a candidate against predictor k are bits(dx) + bits(dy) + ``RATE_MVP`` cost of flag value k. Its rate is
+(lambda bits + 128) >> 8, where lambda is the bank's ``LAMBDA`` in 1/16. For each candidate the predictor with the
+smaller rate is taken, index 0 on a tie. The candidate's cost is SATD + rate, saturated to 2^24 - 1.
+
+Compare
+-------
+
+The half-stage winner is the candidate of least cost among the integer position and the eight half-sample positions.
+On equal costs the integer position wins, then the lower lane. The final winner is the candidate of least cost among the
+half-stage winner and the eight quarter-sample positions. On equal costs the half-stage winner wins, then the lower lane.
+The result carries the winner's vector, its cost, its predictor index and that predictor's vector.
+
+Predictor list
+--------------
+
+The two-entry predictor list for the PU's list X and reference index is built as in the HEVC motion estimation thesis,
+section 2.3.5.3, and ITU-T H.265, clause 8.5.3.2.6 to 8.5.3.2.8, from the motion store as it stands when the record is
+taken. Motion is kept at 8 x 8 granularity, and the spatial neighbors are the 8 x 8 blocks that hold the samples A0
+(x - 1, y + h), A1 (x - 1, y + h - 1), B0 (x + w, y - 1), B1 (x + w - 1, y - 1) and B2 (x - 1, y - 1).
+
+Distances take the place of picture order counts. tb is the bank's ``DISTANCE`` of list X and the PU's reference, and a
+neighbor's reference in list Y has the same picture as the PU's exactly when its distance equals tb.
+
+A neighbor entry (block, list Y) is available when all of these hold:
+
+- the block lies inside the picture (x >= 0, y >= 0, x below ``PICTURE_WIDTH``);
+- its CTU is not before the slice's first CTU in raster order (``SLICE_START``);
+- the block has been written back with ``inter`` = 1 in list Y (for the above-row line: the copied word has ``inter`` = 1).
+
+A block is available when either list's entry is. A block below the current CTU, or to its right and not above it, is
+never written, so it is never available.
+
+Spatial candidates:
+
+1. Left: for A0 then A1, the first available entry whose distance equals tb, list X first, then list Y = 1 - X. If none,
+   for A0 then A1, the first available entry in list X then Y, scaled. isScaled is 1 when A0 or A1 is available.
+2. Above: for B0, B1, B2, the first available entry whose distance equals tb, list X then Y, unscaled.
+3. If isScaled is 0 and an above candidate was found, it becomes the left candidate, and the above candidate is then
+   searched again among B0, B1, B2 as the first available entry in list X then Y, scaled. If isScaled is 1, the above
+   candidate stands as found.
+4. If both candidates exist and are equal, the above one is dropped.
+
+Temporal candidate, only when fewer than two distinct spatial candidates exist: the collocated 16 x 16 block at C0
+((x + w) >> 4 << 4, (y + h) >> 4 << 4) when (y + h) >> 6 equals y >> 6 and x + w is below ``PICTURE_WIDTH``, else at
+C1 ((x + w / 2) >> 4 << 4, (y + h / 2) >> 4 << 4). C0 is used when its block has ``inter`` in either list, else C1 when
+its block has. The collocated entry is that of list X if it has ``inter``, else that of list 1 - X. It is scaled with tb
+and td = the bank's ``COL_DISTANCE`` of that entry's list and reference.
+
+The list is the left candidate, the above candidate, the temporal candidate, in this order and where they exist, then
+zero vectors, cut to two entries.
+
+Scaling, for a vector v with distances tb and td, both in -128 to 127 and td nonzero (td = 0 or td = tb leaves v
+unchanged):
+
+- tx = (16384 + (\|td\| >> 1)) / td, with division truncated toward zero;
+- s = clip(-4096, 4095, (tb tx + 32) >> 6);
+- v' = sign(s v) ((\|s v\| + 127) >> 8), limited to -8192 to 8191.
+
+Records give integer vectors in -2047 to 2047, so refined vectors and all list entries fit 14 bits.
+
+Memories
+--------
+
+=======================  ==========================  =====  =========================================================
+Group                    Macro                       Count  Contents
+=======================  ==========================  =====  =========================================================
+above-row line           ``fakeram_256x64``          4      list L, column parity P: macro 2L + P, word c8 >> 1 holds
+                                                            the motion word of 8-sample column c8 of the row above
+current-CTU motion       ``fakeram_256x64``          2      one CTU each, word 64 L + 8 by + bx for 8 x 8 block
+                                                            (bx, by) and list L
+collocated motion        ``fakeregfile_64x64``       1      slot s, word 32 s + 16 L + 4 by + bx, 16 x 16 blocks;
+                                                            ``rclk`` and ``wclk`` both on ``clk_core``
+reference window         ``fakeram_256x64``          8      buffer b, bank k: macro 4 b + k; tile (tr, tc) of 4 x 2
+                                                            samples in bank tc mod 4, word 5 tr + (tc >> 2)
+source CTU               ``fakeram_256x128``         2      slot s: word 4 row + (col >> 4), 16 samples
+=======================  ==========================  =====  =========================================================
+
+A reference word holds window samples (4 tc + c, 2 tr + r) for r in 0 to 1 and c in 0 to 3, sample (r, c) in bits
+8 (4r + c) + 7 to 8 (4r + c). A 72 x 72 window uses 162 words a bank (at most word 179). A fill beat writes two banks
+in one cycle. A read returns two rows of 16 columns at any 4-aligned column: the four banks at tile columns tc to tc + 3
+of one tile row. Every macro input is registered next to the macro, and every read is registered before it leaves the
+macro's channel, so a read issued in cycle t is available in a register in cycle t + 3.
+
+Buffer use
+~~~~~~~~~~
+
+The sequencer counts PUs and CTUs from reset. PU number k uses window buffer k mod 2. CTU number n, counted at each record
+whose CTU differs from the previous record's, uses source slot n mod 2, collocated slot n mod 2 and current-CTU buffer
+n mod 2. Fills count the same way, so the fetch engine's order decides the slot. A window buffer is released when its
+PU's last reference read has been made. Source and collocated slots of CTU n - 1 are released when CTU n starts.
+
+CTU switch
+~~~~~~~~~~
+
+When the record of a new CTU n is taken, before its processing starts:
+
+1. The current-CTU buffer n mod 2, which held CTU n - 2, is recycled: the sequencer waits for that CTU's ``ctu_last``
+   write-back, then its bottom row of blocks is copied into the above-row line unless that was done, and its valid bits
+   are cleared.
+2. If CTU n is the first of a row (CTU column 0), the buffer that holds CTU n - 1 is also completed: the sequencer waits for
+   its ``ctu_last`` and copies its bottom row into the line. This covers pictures one or two CTUs wide, and the last two
+   CTUs of every row, whose late write-backs would otherwise never reach the line.
+3. Source slot n mod 2 and collocated slot n mod 2 must be filled.
+
+Copies are made one CTU late because the next CTU's B2 and B0 neighbors still read the row above in those columns. A
+copy reads 16 words and writes 16 line words. Copies on a recycle run beside predictor reads, which have priority,
+because the new CTU never reads the columns being copied. The copies at a row start finish before the first predictor
+read of the row.
+
+Presence check
+~~~~~~~~~~~~~~
+
+Processing of a PU starts when the CTU switch is done, its window buffer is filled, its source slot is filled and its
+collocated slot is filled, and, when its C0 position lies in the next CTU of the row, the next collocated slot is filled
+too.
+
+Write-back intake
+~~~~~~~~~~~~~~~~~
+
+A write-back record is taken when the intake is idle. It is written into the current-CTU buffer of its CTU, one 8 x 8
+block a cycle, and the valid bits of all its blocks are set in the cycle after it is taken. Until the last block is
+written, a predictor read of one of its blocks returns the record's motion. A record with ``ctu_last`` marks its CTU
+complete. Predictor reads and line copies have priority over intake writes on the same macro.
+
+Pipeline and cycle budget
+-------------------------
+
+Each lane processes the PU in strips four samples wide, top to bottom, with consecutive strips in alternate directions.
+The lane keeps an eight-row history of horizontally filtered values for its own strip and, with a second set of
+horizontal filters, for the next strip, so that a strip turn costs no warm-up. A reference read returns two rows of 16
+columns, which covers both strips of every lane, and during the warm-up the second filter set takes the second row of each
+read. The window origin is the same for both stages, so every position reads the same aligned tiles, and the half-stage
+winner selects only each lane's filter phases and integer step. Source samples are read once a cycle and broadcast,
+four at a time, to every lane and the integer scorer. The 256-bit read data is registered in the north channels and
+again at each group of lanes.
+
+Cycle budget of a 16 x 16 PU with eight lanes, counted from the start of processing:
+
+======================================================================  ======
+Step                                                                    Cycles
+======================================================================  ======
+start to first reference read                                           2
+nine-row warm-up, five reads of two rows                                5
+streaming, 256 samples at four a cycle                                  64
+read, filter, Hadamard and accumulation pipeline                        10
+turnaround, last half-stage accumulation to first quarter-stage read    8 at most
+quarter stage warm-up, streaming and pipeline                           79
+final cost, compare and result register                                 4
+total                                                                   172
+======================================================================  ======
+
+The turnaround holds the final SATD, the cost add, the compare over nine costs and the issue of the first quarter-stage
+read. That read does not depend on the winner, but it is held until the winner is known, so that the lanes' phases are
+set when its data arrives. Rates for all candidates of a stage must be ready when the stage's last accumulation is made.
+The predictor list is due within 20 cycles of the start and the half-stage rates within 30. An 8 x 8 PU makes its last
+half-stage accumulation at about cycle 33. If a PU's rates would still be late, the sequencer delays that PU's half stage
+rather than lengthen its turnaround.
+
+8 x 8 timeline: start to first read 2, warm-up 5, streaming 16, pipeline 10, turnaround 8, quarter stage 31, final 4,
+in all about 76 cycles.
+
+With ``LANES`` = 4 each stage runs two rounds, and the second round's warm-up overlaps the first round's streaming. A
+16 x 16 PU then takes at most 304 cycles.
+
+Throughput: a 3840 x 2160 picture has 32,400 16 x 16 PUs. Three passes at 60 pictures a second leave 1.188 GHz /
+5.83 M = 203 cycles a PU, against 172 and a few cycles between PUs.
+
+Clocks, resets and modes
+------------------------
+
+==========  ================  =====================================================
+Clock       Period            Use
+==========  ================  =====================================================
+clk_core    841.7 ps          datapath, memories, registers
+clk_ctl     4.0 ns            control port front end, asynchronous to clk_core
+==========  ================  =====================================================
+
+Both modes are timed at SS 0.63 V 100 C and FF with 5% OCV, 25 ps setup and 8 ps hold uncertainty. The macros' views are
+typical-only, so their arcs carry a 10% derate, and figures that rest on them are estimates.
+
+======  =========================  ===========================================
+Mode    Constraints                Clocks
+======  =========================  ===========================================
+func    ``constraints/func.sdc``   as above
+shift   ``constraints/shift.sdc``  both at 5.0 ns, ``scan_en`` = 1
+======  =========================  ===========================================
+
+Each reset enters its domain through ``fme_reset_sync``, asynchronous on assertion and synchronous on release. The logic
+behind it uses synchronous resets, because ASAP7's scan flops have no asynchronous reset. Clock gates are held open while
+their domain is in reset, so that gated registers see it. Each lane, the integer scorer, the predictor builder and the rate
+unit have their own clock gate, an ``ICGx1_ASAP7_75t_L`` behind ``fme_clock_gate`` with its test enable on ``scan_en``.
+
+The control handshake crosses as levels: the front end's request register passes through ``fme_sync`` into the core,
+and the core's acknowledge level passes back through ``fme_sync``. Address, write data and read data are held in registers
+that the synchronized level qualifies. Every crossing path and asynchronous input is bounded by ``set_max_delay`` at one
+core period.
+
+Scan chains hold at most 500 flops each, one clock domain a chain, so no lockup latches are needed. The reset
+synchronizers' flops stay off the chains.
