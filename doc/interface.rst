@@ -177,14 +177,21 @@ Bits     Field           Meaning
 =======  ==============  ============================================================
 
 A CTU of an all-intra or partial region still needs one record with ``ctu_last`` = 1, for example an 8 x 8 record with
-``inter`` = 0. A record for a CTU that is neither the current CTU nor the one before it is dropped and sets a status bit.
+``inter`` = 0. Mode decision sends a CTU's records in order and ends with its ``ctu_last`` record before it sends any
+record of a later CTU. A record is taken into the current-CTU buffer that holds its CTU. A record for the CTU of the
+last PU record taken, while that CTU's switch still waits, is held and written once the switch is done. Any other record
+is dropped and sets a status bit.
 ``motion_ready`` is 0 while a record is being written into the motion store, one 8 x 8 block a cycle.
 
 Write-back against a record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write-back transferred in an earlier cycle than a PU record is visible to that record's predictor list, including blocks
-that are still being written. A write-back transferred in the same cycle as the record, or later, is not.
+that are still being written. A write-back transferred in the same cycle as the record, or later, is not visible through
+the current-CTU buffers. Neighbors in the row above are read from the above-row line as it stands after the CTU switch,
+and a switch at a row start waits for the ``ctu_last`` of the two CTUs before it. In a picture one to three CTUs wide, a
+write-back of CTU n - 1 or n - 2 taken after the first record of CTU n can therefore reach that record's list through the
+line.
 
 Control port
 ------------

@@ -157,9 +157,9 @@ Spatial candidates:
 1. Left: for A0 then A1, the first available entry whose distance equals tb, list X first, then list Y = 1 - X. If none,
    for A0 then A1, the first available entry in list X then Y, scaled. isScaled is 1 when A0 or A1 is available.
 2. Above: for B0, B1, B2, the first available entry whose distance equals tb, list X then Y, unscaled.
-3. If isScaled is 0 and an above candidate was found, it becomes the left candidate, and the above candidate is then
-   searched again among B0, B1, B2 as the first available entry in list X then Y, scaled. If isScaled is 1, the above
-   candidate stands as found.
+3. If isScaled is 0, an above candidate that was found becomes the left candidate, and the above candidate is searched
+   again, whether or not one was found: the first available entry among B0, B1, B2, in list X then Y, scaled. If isScaled
+   is 1, the above candidate stands as found.
 4. If both candidates exist and are equal, the above one is dropped.
 
 Temporal candidate, only when fewer than two distinct spatial candidates exist: the collocated 16 x 16 block at C0
@@ -171,7 +171,7 @@ and td = the bank's ``COL_DISTANCE`` of that entry's list and reference.
 The list is the left candidate, the above candidate, the temporal candidate, in this order and where they exist, then
 zero vectors, cut to two entries.
 
-Scaling, for a vector v with distances tb and td, both in -128 to 127 and td nonzero (td = 0 or td = tb leaves v
+Scaling, for a vector v with distances tb and td, both in -128 to 127 (td = 0, tb = 0 or td = tb leaves v
 unchanged):
 
 - tx = (16384 + (\|td\| >> 1)) / td, with division truncated toward zero;
@@ -224,7 +224,9 @@ When the record of a new CTU n is taken, before its processing starts:
    CTUs of every row, whose late write-backs would otherwise never reach the line.
 3. Source slot n mod 2 and collocated slot n mod 2 must be filled.
 
-Copies are made one CTU late because the next CTU's B2 and B0 neighbors still read the row above in those columns. A
+Copies are made one CTU late because the next CTU's B2 and B0 neighbors still read the row above in those columns.
+A recycled CTU's columns are never read again in its row, because the row start copies the last two CTUs of the row
+before, so that no copy is left over for the next row's reads. A
 copy reads 16 words and writes 16 line words. Copies on a recycle run beside predictor reads, which have priority,
 because the new CTU never reads the columns being copied. The copies at a row start finish before the first predictor
 read of the row.
