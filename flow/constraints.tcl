@@ -1,0 +1,38 @@
+# Reads an SDC file and stops on any warning, so that a constraint that matches nothing fails the stage.
+proc read_constraints {file} {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $file} message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {$failed} {
+    error "constraints: $file: $message"
+  }
+  set warnings [regexp -all -inline -line {^.*WARNING.*$} $text]
+  if {[llength $warnings]} {
+    error "constraints: $file gave [llength $warnings] warnings, such as [lindex $warnings 0]"
+  }
+}
+
+# Stops on an endpoint that no constraint reaches. Pins matching the patterns are passed over.
+proc check_constrained {{skipped {}}} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set text [utl::redirectStringEnd]
+  set open {}
+  foreach line [split $text \n] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match *unconstrained* $pin]} continue
+    set passed 0
+    foreach pattern $skipped {
+      if {[string match $pattern $pin]} {
+        set passed 1
+      }
+    }
+    if {!$passed} {
+      lappend open $pin
+    }
+  }
+  if {[llength $open]} {
+    error "constraints: [llength $open] unconstrained endpoints, such as [lrange $open 0 4]"
+  }
+}
