@@ -1,6 +1,9 @@
 #!/usr/bin/env bash
-# usage: tools/equivalence.sh WORK NETLIST STAGES RTL_FILES..
 set -euo pipefail
+if [ $# -lt 4 ]; then
+  echo "usage: tools/equivalence.sh FOLDER NETLIST STAGES RTL_FILES.."
+  exit 1
+fi
 work=$1
 netlist=$2
 stages=$3
