@@ -43,7 +43,7 @@ def beat_lines(beats):
 
 
 def estimated_cycles(records, lanes):
-    rounds = 8 // lanes if lanes < 8 else 1
+    rounds = 2 if lanes < 8 else 1
     return sum(rounds * pu.width * pu.height // 2 + 60 for pu in records)
 
 
@@ -72,7 +72,7 @@ def write_test(session, directory):
 def main():
     parser = argparse.ArgumentParser(description="Write the test vectors of every test into tests/cases.")
     parser.add_argument("tests", nargs="*", help="tests to write, all when none is given")
-    parser.add_argument("--lanes", type=int, default=8, help="lane count that LANES reads back")
+    parser.add_argument("--lanes", type=int, default=4, help="lane count of the RTL, which LANES reads back")
     parser.add_argument("--output", type=pathlib.Path,
                         default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
     parser.add_argument("--verbose", action="store_true", help="print the model's coverage counts")

@@ -3,7 +3,7 @@ module tekapo_fme_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int SCAN_CHAINS = 32;
+  localparam int SCAN_CHAINS = 36;
 
   localparam int STREAM_DEPTH = 65536;
   localparam int SEQUENCE_DEPTH = 8192;
