@@ -61,7 +61,7 @@ def sizes(lanes):
     session = Session("sizes", 202, lanes)
     opening_checks(session)
     frame = Frame(256, 128, session.rng)
-    session.write_bank(0, bank_registers(256, lambda_=200, qp=32, rate_mvd=(10, 26, 14, 30), rate_mvp=(12, 20)))
+    session.write_bank(0, bank_registers(256, lambda_=203, qp=32, rate_mvd=(11, 27, 13, 31), rate_mvp=(12, 21)))
     session.start_picture(frame)
     coder = Coder(session, "late")
     for ctu, shapes in zip(frame.ctus, SIZE_PLANS):
@@ -78,7 +78,7 @@ def stalls(lanes):
     session = Session("stalls", 303, lanes, stall_free=False, stalls=7)
     opening_checks(session)
     frame = Frame(192, 128, session.rng)
-    session.write_bank(0, bank_registers(192, lambda_=90, qp=28))
+    session.write_bank(0, bank_registers(192, lambda_=91, qp=28))
     session.start_picture(frame)
     coder = Coder(session, "late")
     for ctu in frame.ctus:
@@ -94,7 +94,7 @@ def core_reset(lanes):
     session = Session("core_reset", 404, lanes)
     opening_checks(session)
     frame = Frame(128, 128, session.rng)
-    session.write_bank(0, bank_registers(128, lambda_=150, qp=31))
+    session.write_bank(0, bank_registers(128, lambda_=153, qp=31))
     session.start_picture(frame)
     coder = Coder(session, "late")
     coder.code_ctu(frame, choose_searched(session.rng, z_order_grid(frame.ctus[0], 16), 0.5, first=True), 0)
@@ -110,7 +110,7 @@ def core_reset(lanes):
     coder = Coder(session, "late")
 
     def configure():
-        session.write_bank(0, bank_registers(128, lambda_=70, qp=24, rate_mvd=(8, 18, 12, 22)))
+        session.write_bank(0, bank_registers(128, lambda_=71, qp=24, rate_mvd=(9, 18, 13, 22)))
 
     for position, ctu in enumerate(frame.ctus):
         plan = random_plan(session, ctu, frame, 0.5, 1024, first=True)
@@ -160,7 +160,7 @@ def slice_change(lanes):
     session = Session("slice", 606, lanes)
     opening_checks(session)
     frame = Frame(256, 128, session.rng)
-    session.write_bank(0, bank_registers(256, lambda_=100, qp=27))
+    session.write_bank(0, bank_registers(256, lambda_=101, qp=27))
     session.write_bank(1, bank_registers(
         256, lambda_=260, qp=33, slice_start=(2, 0), distances=((2, 1, 3, -1), (-2, 4, -1, 1)),
         col_distances=((2, -1, 4, 1), (1, -2, 3, -4)), rate_mvd=(16, 14, 20, 18), rate_mvp=(10, 22),

@@ -182,6 +182,7 @@ module tekapo_fme_tb;
   longint core_time_mark;
   bit first_after_reset;
   bit identity_request;
+  bit reset_due;
   bit finished;
 
   assign src_valid = stream_valid[SOURCE];
@@ -751,6 +752,13 @@ module tekapo_fme_tb;
     core_align();
     $display("core reset at cycle %0d, after %0d of %0d results of phase %0d", core_cycle, results_received,
              expected_length, phase);
+
+    // An identity read is raised first and the reset follows two control cycles later, so that the request is
+    // taken by the front end while the core is in reset. It must be answered after the reset ends.
+    control_busy = 1'b1;
+    identity_request = 1'b1;
+    while (!reset_due) core_step();
+    reset_due = 1'b0;
     rst_core_n = 1'b0;
     streams_running = 1'b0;
     pu_valid = 1'b0;
@@ -763,16 +771,24 @@ module tekapo_fme_tb;
     rst_core_n = 1'b1;
     start_streams();
     first_after_reset = 1'b1;
-    control_busy = 1'b1;
-    identity_request = 1'b1;
   endtask
 
-  // identity read in the first control cycle after a core reset, beside the sequence
+  // identity read raised just before a core reset and answered after it, beside the sequence
   initial begin
     forever begin
       @(posedge identity_request);
       control_read_check(ADDRESS_ID, ID_VALUE, 1'b0, 1'b1);
       identity_request = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge identity_request);
+      while (ctl_req !== 1'b1) @(negedge clk_ctl);
+      @(posedge clk_ctl);
+      @(posedge clk_ctl);
+      reset_due = 1'b1;
     end
   end
 
