@@ -72,21 +72,26 @@ module fme_rate
 
   offset_t [1:0] issue_offset;
 
-  logic signed [14:0] difference_x [2][2];
-  logic signed [14:0] difference_y [2][2];
-  logic [9:0]         cost_one;
-  logic [9:0]         cost_many;
-  logic [9:0]         bits_x [2][2];
-  logic [9:0]         bits_y [2][2];
-  logic [11:0]        bits [2][2];
-  logic [15:0]        lambda;
-  logic [17:0]        lambda_triple;
-  logic [19:0]        product [2][2][3];
-  logic [RATE_BITS-1:0] rate [2][2];
+  // Arrays of registers are packed, so that their flops keep one name in every tool that reads them.
+  logic [1:0][1:0][14:0] difference_x;
+  logic [1:0][1:0][14:0] difference_y;
+  logic [9:0]            cost_one;
+  logic [9:0]            cost_many;
+  logic [1:0][1:0][9:0]  bits_x;
+  logic [1:0][1:0][9:0]  bits_y;
+  logic [1:0][1:0][11:0] bits;
+  logic [15:0]           lambda;
+  logic [17:0]           lambda_triple;
+  logic [1:0][1:0][2:0][19:0] product;
+  logic [1:0][1:0][RATE_BITS-1:0] rate;
+  logic [8:0][RATE_BITS-1:0] half_rate_q;
+  logic [8:0]            half_index_q;
+  logic [7:0][RATE_BITS-1:0] quarter_rate_q;
+  logic [7:0]            quarter_index_q;
 
   logic [STAGES:1] stage_valid;
   logic [STAGES:1] stage_quarter;
-  logic [2:0]      stage_pair [STAGES:1];
+  logic [STAGES:1][2:0] stage_pair;
 
   logic       write_quarter;
   logic [2:0] write_pair;
@@ -206,18 +211,29 @@ module fme_rate
   // predictor choice, index 0 on equal rates
   always_ff @(posedge clk) begin
     if (stage_valid[STAGES] & ~write_quarter) begin
-      half_rate[{write_pair, 1'b0}] <= (rate[0][1] < rate[0][0]) ? rate[0][1] : rate[0][0];
-      half_predictor_index[{write_pair, 1'b0}] <= rate[0][1] < rate[0][0];
+      half_rate_q[{write_pair, 1'b0}] <= (rate[0][1] < rate[0][0]) ? rate[0][1] : rate[0][0];
+      half_index_q[{write_pair, 1'b0}] <= rate[0][1] < rate[0][0];
       if (write_odd) begin
-        half_rate[{1'b0, write_pair[1:0], 1'b1}] <= (rate[1][1] < rate[1][0]) ? rate[1][1] : rate[1][0];
-        half_predictor_index[{1'b0, write_pair[1:0], 1'b1}] <= rate[1][1] < rate[1][0];
+        half_rate_q[{1'b0, write_pair[1:0], 1'b1}] <= (rate[1][1] < rate[1][0]) ? rate[1][1] : rate[1][0];
+        half_index_q[{1'b0, write_pair[1:0], 1'b1}] <= rate[1][1] < rate[1][0];
       end
     end
     if (stage_valid[STAGES] & write_quarter) begin
-      quarter_rate[{write_pair[1:0], 1'b0}] <= (rate[0][1] < rate[0][0]) ? rate[0][1] : rate[0][0];
-      quarter_predictor_index[{write_pair[1:0], 1'b0}] <= rate[0][1] < rate[0][0];
-      quarter_rate[{write_pair[1:0], 1'b1}] <= (rate[1][1] < rate[1][0]) ? rate[1][1] : rate[1][0];
-      quarter_predictor_index[{write_pair[1:0], 1'b1}] <= rate[1][1] < rate[1][0];
+      quarter_rate_q[{write_pair[1:0], 1'b0}] <= (rate[0][1] < rate[0][0]) ? rate[0][1] : rate[0][0];
+      quarter_index_q[{write_pair[1:0], 1'b0}] <= rate[0][1] < rate[0][0];
+      quarter_rate_q[{write_pair[1:0], 1'b1}] <= (rate[1][1] < rate[1][0]) ? rate[1][1] : rate[1][0];
+      quarter_index_q[{write_pair[1:0], 1'b1}] <= rate[1][1] < rate[1][0];
+    end
+  end
+
+  always_comb begin
+    for (int candidate = 0; candidate < 9; candidate++) begin
+      half_rate[candidate] = half_rate_q[candidate];
+      half_predictor_index[candidate] = half_index_q[candidate];
+    end
+    for (int candidate = 0; candidate < 8; candidate++) begin
+      quarter_rate[candidate] = quarter_rate_q[candidate];
+      quarter_predictor_index[candidate] = quarter_index_q[candidate];
     end
   end
 
