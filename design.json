@@ -19,6 +19,7 @@
     "rtl/fme_registers.sv",
     "rtl/fme_reset_sync.sv",
     "rtl/fme_result.sv",
+    "rtl/fme_row_filter.sv",
     "rtl/fme_satd.sv",
     "rtl/fme_scale_factor.sv",
     "rtl/fme_sequencer.sv",

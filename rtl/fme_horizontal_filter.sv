@@ -15,15 +15,16 @@ module fme_horizontal_filter (
   logic [3:0][14:0] partial_high_q;
 
   for (genvar column = 0; column < 4; column++) begin : g_column
-    logic [7:0][14:0] taps;
+    logic [7:0][7:0] taps;
 
     always_comb begin
       for (int index = 0; index < 8; index++) begin
-        taps[index] = 15'(samples[column + index]);
+        taps[index] = samples[column + index];
       end
     end
 
     fme_filter_taps #(
+      .TAP_WIDTH(8),
       .WIDTH(15),
       .BASE(OFFSET)
     ) u_taps (

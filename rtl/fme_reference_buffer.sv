@@ -161,7 +161,7 @@ module fme_reference_buffer
   // -1, the left neighbour of the first strip, and reads a word nobody uses.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      read_tile[bank] = window_read_tile_col + 5'((bank - window_read_tile_col[1:0]) & 3);
+      read_tile[bank] = window_read_tile_col + 5'((bank - int'(window_read_tile_col[1:0])) & 3);
       read_address[bank] = 8'(window_read_tile_row) * 8'd5 + 8'(read_tile[bank][4:2]);
     end
   end

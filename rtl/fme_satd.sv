@@ -12,63 +12,91 @@ module fme_satd #(
   output logic restart
 );
 
-  // Rows of a block arrive in order 0 to 3. Every coefficient of a block has the
-  // parity of the block's sum, so the sum of magnitudes is even and the
-  // rounding (sum + 1) >> 1 of each block is exact when done once on the total.
+  // The last vertical butterfly is not built: |u + v| + |u - v| is
+  // 2 max(|u|, |v|), so half the sum of magnitudes of a block, which is its
+  // SATD ((sum + 1) >> 1 of an even sum), is the sum of eight maxima.
 
-  logic [3:0][11:0] source_value;
-  logic [3:0][11:0] prediction_value;
-  logic [3:0][11:0] row_transform;
-  logic [3:0][11:0] row_previous;
-  logic [3:0][11:0] row_plus;
-  logic [3:0][11:0] row_minus;
-  logic [3:0][11:0] upper_plus;
-  logic [3:0][11:0] upper_minus;
-  logic [3:0][11:0] lower_plus;
-  logic [3:0][11:0] lower_minus;
+  logic [3:0][9:0] residual;
+  logic [3:0][10:0] stage;
+  logic [3:0][10:0] row_transform;
+  logic [3:0][10:0] row_transform_q;
+  logic row_valid;
+  logic [1:0] row_index;
+  logic row_first;
+  logic [3:0][10:0] row_previous;
+  logic [1:0][3:0][11:0] butterfly;
+  logic [1:0][3:0][10:0] magnitude;
+  logic [1:0][3:0][10:0] upper_magnitude;
+  logic [1:0][3:0][10:0] lower_magnitude;
   logic block_valid;
   logic block_first;
-  logic [3:0][3:0][12:0] coefficient;
-  logic [3:0][3:0][11:0] magnitude;
-  logic [7:0][12:0] pair_sum;
-  logic [7:0][12:0] pair_sum_q;
-  logic pair_valid;
-  logic pair_first;
-  logic [23:0] accumulator;
-  logic [23:0] block_sum;
+  logic [1:0][3:0][10:0] maximum;
+  logic [3:0][11:0] column_sum;
+  logic [3:0][11:0] column_sum_q;
+  logic sum_valid;
+  logic sum_first;
+  logic [22:0] block_satd;
+  logic [22:0] accumulator;
 
   // residual and horizontal transform
   always_comb begin
     for (int column = 0; column < 4; column++) begin
-      source_value[column] = 12'(source[column]);
-      prediction_value[column] = 12'(prediction[column]) - 12'(PREDICTION_OFFSET);
+      residual[column] = 10'(source[column]) - 10'(prediction[column]) + 10'(PREDICTION_OFFSET);
     end
   end
 
-  assign row_transform[0] = source_value[0] + source_value[1] + source_value[2] + source_value[3] - prediction_value[0] - prediction_value[1] - prediction_value[2] - prediction_value[3];
-  assign row_transform[1] = source_value[0] + source_value[1] - source_value[2] - source_value[3] - prediction_value[0] - prediction_value[1] + prediction_value[2] + prediction_value[3];
-  assign row_transform[2] = source_value[0] - source_value[1] - source_value[2] + source_value[3] - prediction_value[0] + prediction_value[1] + prediction_value[2] - prediction_value[3];
-  assign row_transform[3] = source_value[0] - source_value[1] + source_value[2] - source_value[3] - prediction_value[0] + prediction_value[1] - prediction_value[2] + prediction_value[3];
+  assign stage[0] = 11'($signed(residual[0])) + 11'($signed(residual[1]));
+  assign stage[1] = 11'($signed(residual[0])) - 11'($signed(residual[1]));
+  assign stage[2] = 11'($signed(residual[2])) + 11'($signed(residual[3]));
+  assign stage[3] = 11'($signed(residual[2])) - 11'($signed(residual[3]));
+  assign row_transform[0] = stage[0] + stage[2];
+  assign row_transform[1] = stage[0] - stage[2];
+  assign row_transform[2] = stage[1] - stage[3];
+  assign row_transform[3] = stage[1] + stage[3];
 
-  // vertical transform, first level
+  always_ff @(posedge clk) begin
+    row_transform_q <= row_transform;
+    row_index <= block_row;
+    row_first <= first;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= valid;
+    end
+  end
+
+  // first vertical butterfly on rows 0 and 1, then on rows 2 and 3
   always_comb begin
     for (int column = 0; column < 4; column++) begin
-      row_plus[column] = row_previous[column] + row_transform[column];
-      row_minus[column] = row_previous[column] - row_transform[column];
+      butterfly[0][column] = 12'($signed(row_previous[column])) + 12'($signed(row_transform_q[column]));
+      butterfly[1][column] = 12'($signed(row_previous[column])) - 12'($signed(row_transform_q[column]));
+    end
+  end
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int column = 0; column < 4; column++) begin
+        if (butterfly[half][column][11]) begin
+          magnitude[half][column] = 11'(-butterfly[half][column]);
+        end else begin
+          magnitude[half][column] = butterfly[half][column][10:0];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid & ~block_row[0]) begin
-      row_previous <= row_transform;
+    if (row_valid & ~row_index[0]) begin
+      row_previous <= row_transform_q;
     end
-    if (valid & (block_row == 2'd1)) begin
-      upper_plus <= row_plus;
-      upper_minus <= row_minus;
+    if (row_valid & (row_index == 2'd1)) begin
+      upper_magnitude <= magnitude;
     end
-    if (valid & (block_row == 2'd3)) begin
-      lower_plus <= row_plus;
-      lower_minus <= row_minus;
+    if (row_valid & (row_index == 2'd3)) begin
+      lower_magnitude <= magnitude;
     end
   end
 
@@ -76,70 +104,60 @@ module fme_satd #(
     if (reset) begin
       block_valid <= 1'b0;
     end else begin
-      block_valid <= valid & (block_row == 2'd3);
+      block_valid <= row_valid & (row_index == 2'd3);
     end
   end
 
   always_ff @(posedge clk) begin
-    block_first <= first;
+    block_first <= row_first;
   end
 
-  // vertical transform, second level, and magnitudes
+  // second vertical level as maxima
   always_comb begin
-    for (int column = 0; column < 4; column++) begin
-      coefficient[0][column] = 13'($signed(upper_plus[column])) + 13'($signed(lower_plus[column]));
-      coefficient[1][column] = 13'($signed(upper_plus[column])) - 13'($signed(lower_plus[column]));
-      coefficient[2][column] = 13'($signed(upper_minus[column])) - 13'($signed(lower_minus[column]));
-      coefficient[3][column] = 13'($signed(upper_minus[column])) + 13'($signed(lower_minus[column]));
-    end
-  end
-
-  always_comb begin
-    for (int row = 0; row < 4; row++) begin
+    for (int half = 0; half < 2; half++) begin
       for (int column = 0; column < 4; column++) begin
-        if (coefficient[row][column][12]) begin
-          magnitude[row][column] = 12'(-coefficient[row][column]);
+        if (upper_magnitude[half][column] > lower_magnitude[half][column]) begin
+          maximum[half][column] = upper_magnitude[half][column];
         end else begin
-          magnitude[row][column] = coefficient[row][column][11:0];
+          maximum[half][column] = lower_magnitude[half][column];
         end
       end
     end
   end
 
   always_comb begin
-    for (int row = 0; row < 4; row++) begin
-      pair_sum[2 * row] = 13'(magnitude[row][0]) + 13'(magnitude[row][1]);
-      pair_sum[2 * row + 1] = 13'(magnitude[row][2]) + 13'(magnitude[row][3]);
+    for (int column = 0; column < 4; column++) begin
+      column_sum[column] = 12'(maximum[0][column]) + 12'(maximum[1][column]);
     end
   end
 
   always_ff @(posedge clk) begin
-    pair_sum_q <= pair_sum;
-    pair_first <= block_first;
+    column_sum_q <= column_sum;
+    sum_first <= block_first;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pair_valid <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
-      pair_valid <= block_valid;
+      sum_valid <= block_valid;
     end
   end
 
   // accumulation over the unit
-  assign block_sum = 24'(pair_sum_q[0]) + 24'(pair_sum_q[1]) + 24'(pair_sum_q[2]) + 24'(pair_sum_q[3]) + 24'(pair_sum_q[4]) + 24'(pair_sum_q[5]) + 24'(pair_sum_q[6]) + 24'(pair_sum_q[7]);
+  assign block_satd = 23'(column_sum_q[0]) + 23'(column_sum_q[1]) + 23'(column_sum_q[2]) + 23'(column_sum_q[3]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       accumulator <= '0;
-    end else if (pair_valid & pair_first) begin
-      accumulator <= block_sum;
-    end else if (pair_valid) begin
-      accumulator <= accumulator + block_sum;
+    end else if (sum_valid & sum_first) begin
+      accumulator <= block_satd;
+    end else if (sum_valid) begin
+      accumulator <= accumulator + block_satd;
     end
   end
 
-  assign restart = pair_valid & pair_first;
-  assign satd = accumulator[23:1];
+  assign restart = sum_valid & sum_first;
+  assign satd = accumulator;
 
 endmodule

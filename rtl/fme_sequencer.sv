@@ -68,44 +68,63 @@ module fme_sequencer
   output logic [1:0] source_read_col16,
   output logic [1:0] source_select,
 
-  // lanes, timed to the read data at the lane groups
-  output logic [2:0] feed_load,
+  // row filters and lanes, timed to the read data at the lane group
   output logic current_shift,
   output logic next_shift,
-  output logic [2:0] op_kind,
+  output logic [1:0] op_history,
+  output logic op_second,
+  output logic op_state,
   output logic op_up,
   output logic [1:0] op_block_row,
   output logic op_first,
   output logic op_integer,
-  output offset_t [LANES-1:0] lane_offset_current,
-  output offset_t [LANES-1:0] lane_offset_next,
+  output logic [2:0][2:0] filter_offset_current,
+  output logic [2:0][2:0] filter_offset_next,
+  output logic [LANES-1:0][2:0] lane_offset,
   output logic lane_enable,
   output logic integer_enable
 );
 
   localparam int ROUNDS = LANES < 8 ? 2 : 1;
 
-  // One read at cycle t reaches the lane groups at t + 4 and is accumulated
-  // at t + 10; the sum is in the lanes' registers at t + 11.
-  localparam int LANE_DELAY = MEMORY_LATENCY;
+  // One read at cycle t reaches the lane group at t + 4, the row histories
+  // at t + 6 and is accumulated at t + 11; the sum is in the lanes' registers
+  // at t + 12.
+  localparam int FILTER_DELAY = MEMORY_LATENCY;
+  localparam int LANE_DELAY = MEMORY_LATENCY + 2;
   localparam int SOURCE_DELAY = 4;
-  localparam int ACCUMULATE_DELAY = 10;
+  localparam int ACCUMULATE_DELAY = 11;
   localparam int TURNAROUND_LIMIT = 8;
 
-  // feed operations, the same codes as in fme_lane
-  localparam logic [2:0] OP_NONE = 3'd0;
-  localparam logic [2:0] OP_WARM = 3'd1;
-  localparam logic [2:0] OP_START = 3'd2;
-  localparam logic [2:0] OP_STEP = 3'd3;
-  localparam logic [2:0] OP_TURN = 3'd4;
-  localparam logic [2:0] OP_TURN_PUSH = 3'd5;
+  // history operations, the same codes as in fme_row_filter
+  localparam logic [1:0] HISTORY_HOLD = 2'd0;
+  localparam logic [1:0] HISTORY_PUSH = 2'd1;
+  localparam logic [1:0] HISTORY_PAIR = 2'd2;
+  localparam logic [1:0] HISTORY_LOAD = 2'd3;
 
-  // feed loads, the same codes as in fme_lane_group
-  localparam logic [2:0] LOAD_HOLD = 3'd0;
-  localparam logic [2:0] LOAD_PAIR_DOWN = 3'd1;
-  localparam logic [2:0] LOAD_PAIR_UP = 3'd2;
-  localparam logic [2:0] LOAD_SLIDE_FIRST = 3'd3;
-  localparam logic [2:0] LOAD_SLIDE_SECOND = 3'd4;
+  // Row filter f serves the lanes whose first-round position has horizontal
+  // offset 2 (f - 1) in the half stage. With two rounds a filter also serves
+  // the second-round positions of those lanes, which share one offset.
+  function automatic int filter_of(int position);
+    if (HALF_OFFSETS[position].x[2]) begin
+      return 0;
+    end
+    if (HALF_OFFSETS[position].x == 3'd0) begin
+      return 1;
+    end
+    return 2;
+  endfunction
+
+  function automatic int second_position(int filter);
+    int found;
+    found = -1;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if ((filter_of(lane) == filter) && (lane + LANES < 8)) begin
+        found = lane + LANES;
+      end
+    end
+    return found;
+  endfunction
 
   typedef enum logic [2:0] {
     UNIT_IDLE,
@@ -118,20 +137,21 @@ module fme_sequencer
   typedef enum logic [2:0] {
     STAGE_IDLE,
     STAGE_WARM,
+    STAGE_PRIME,
     STAGE_START,
     STAGE_STEP,
     STAGE_TURN,
-    STAGE_PRIME,
-    STAGE_TURN_PUSH,
+    STAGE_BUBBLE,
     STAGE_DRAIN
   } stage_state_t;
 
   // lane-side fields of one issued operation
   typedef struct packed {
-    logic [2:0] load;
     logic current_shift;
     logic next_shift;
-    logic [2:0] kind;
+    logic [1:0] history;
+    logic second;
+    logic state;
     logic up;
     logic [1:0] block_row;
     logic first;
@@ -187,7 +207,6 @@ module fme_sequencer
   logic up_q;
   logic [5:0] row_q;
   logic [1:0] warm_q;
-  logic fresh_q;
   logic [3:0] strip_last_q;
   logic [5:0] row_last_q;
   logic short_q;
@@ -204,7 +223,6 @@ module fme_sequencer
   logic virtual_up;
   logic [5:0] virtual_row;
   logic [1:0] virtual_warm;
-  logic virtual_fresh;
 
   stage_state_t next_state;
   logic next_quarter;
@@ -213,7 +231,6 @@ module fme_sequencer
   logic next_up;
   logic [5:0] next_row;
   logic [1:0] next_warm;
-  logic next_fresh;
 
   logic issue_read;
   logic [5:0] issue_tile_row;
@@ -406,7 +423,6 @@ module fme_sequencer
     virtual_up = up_q;
     virtual_row = row_q;
     virtual_warm = warm_q;
-    virtual_fresh = fresh_q;
     if (start_stage | start_quarter) begin
       virtual_state = STAGE_WARM;
       virtual_quarter = start_quarter;
@@ -415,7 +431,6 @@ module fme_sequencer
       virtual_up = 1'b0;
       virtual_row = 6'd0;
       virtual_warm = 2'd0;
-      virtual_fresh = 1'b0;
     end
   end
 
@@ -432,32 +447,34 @@ module fme_sequencer
     next_up = virtual_up;
     next_row = virtual_row;
     next_warm = virtual_warm;
-    next_fresh = virtual_fresh;
     issue_read = 1'b0;
     issue_tile_row = '0;
     issue_state = 1'b0;
     issue_last = 1'b0;
     state_row = virtual_row;
     issue = '0;
-    issue.load = LOAD_HOLD;
-    issue.kind = OP_NONE;
+    issue.history = HISTORY_HOLD;
     issue.up = virtual_up;
     case (virtual_state)
       STAGE_WARM: begin
         issue_read = 1'b1;
         issue_tile_row = {4'd0, virtual_warm};
-        issue.load = LOAD_PAIR_DOWN;
-        issue.kind = OP_WARM;
+        issue.history = HISTORY_PAIR;
         next_warm = virtual_warm + 2'd1;
         if (virtual_warm == 2'd3) begin
-          next_state = STAGE_START;
+          next_state = short_q ? STAGE_PRIME : STAGE_START;
         end
+      end
+      STAGE_PRIME: begin
+        issue_read = 1'b1;
+        issue_tile_row = 6'd3;
+        issue.second = 1'b1;
+        next_state = STAGE_START;
       end
       STAGE_START: begin
         issue_read = 1'b1;
         issue_tile_row = 6'd4;
-        issue.load = LOAD_SLIDE_FIRST;
-        issue.kind = OP_START;
+        issue.history = HISTORY_PUSH;
         issue_state = 1'b1;
         state_row = 6'd0;
         next_state = STAGE_STEP;
@@ -466,24 +483,14 @@ module fme_sequencer
       STAGE_STEP: begin
         if (~(strip_end & round_end) | rate_ready) begin
           issue_read = 1'b1;
-          issue.kind = OP_STEP;
+          issue.history = HISTORY_PUSH;
+          issue.second = virtual_row[0];
           issue_state = 1'b1;
-          next_fresh = 1'b0;
           if (virtual_up) begin
             issue_tile_row = {1'b0, virtual_row[5:1]};
-            if (virtual_fresh) begin
-              issue.load = LOAD_PAIR_UP;
-            end else begin
-              issue.load = virtual_row[0] ? LOAD_SLIDE_SECOND : LOAD_SLIDE_FIRST;
-            end
             next_row = virtual_row - 6'd1;
           end else begin
             issue_tile_row = 6'(({1'b0, virtual_row} + 7'd8) >> 1);
-            if (virtual_fresh) begin
-              issue.load = LOAD_PAIR_DOWN;
-            end else begin
-              issue.load = virtual_row[0] ? LOAD_SLIDE_SECOND : LOAD_SLIDE_FIRST;
-            end
             next_row = virtual_row + 6'd1;
           end
           if (strip_end & round_end) begin
@@ -491,7 +498,7 @@ module fme_sequencer
             next_state = STAGE_DRAIN;
           end else if (strip_end) begin
             next_up = ~virtual_up;
-            next_state = short_q ? STAGE_PRIME : STAGE_TURN;
+            next_state = STAGE_TURN;
             if (virtual_round) begin
               next_strip = virtual_strip - 4'd1;
             end else if (last_strip_of_round) begin
@@ -502,30 +509,27 @@ module fme_sequencer
           end
         end
       end
+      // With eight rows a strip has too few steps to fill the nine rows of the
+      // next-strip history, so the first strip and every turn take one more
+      // step, which reads the row that the next strip needs first.
       STAGE_TURN: begin
-        issue.kind = OP_TURN;
+        issue.history = HISTORY_LOAD;
         issue_state = 1'b1;
         state_row = virtual_up ? row_last_q : 6'd0;
         next_state = STAGE_STEP;
         next_row = virtual_up ? row_last_q - 6'd1 : 6'd1;
-        next_fresh = 1'b1;
+        if (short_q) begin
+          issue_read = 1'b1;
+          issue_tile_row = virtual_up ? 6'd4 : 6'd3;
+          issue.second = ~virtual_up;
+          next_state = STAGE_BUBBLE;
+        end
       end
-      STAGE_PRIME: begin
-        issue_read = 1'b1;
-        issue_tile_row = virtual_up ? 6'd4 : 6'd3;
-        issue.load = virtual_up ? LOAD_PAIR_UP : LOAD_PAIR_DOWN;
-        next_state = STAGE_TURN_PUSH;
-      end
-      STAGE_TURN_PUSH: begin
+      STAGE_BUBBLE: begin
         issue_read = 1'b1;
         issue_tile_row = virtual_up ? 6'd3 : 6'd4;
-        issue.load = virtual_up ? LOAD_SLIDE_SECOND : LOAD_SLIDE_FIRST;
-        issue.kind = OP_TURN_PUSH;
-        issue_state = 1'b1;
-        state_row = virtual_up ? 6'd7 : 6'd0;
+        issue.second = virtual_up;
         next_state = STAGE_STEP;
-        next_row = virtual_up ? 6'd6 : 6'd1;
-        next_fresh = 1'b0;
       end
       default: begin
       end
@@ -540,6 +544,7 @@ module fme_sequencer
     issue.quarter = virtual_quarter;
     issue.round = virtual_round;
     issue.next_round = virtual_round | ((ROUNDS > 1) & last_strip_of_round);
+    issue.state = issue_state;
     issue.block_row = virtual_up ? ~state_row[1:0] : state_row[1:0];
     issue.first = issue_state & ~virtual_up & (state_row < 6'd4) & (virtual_round ? (virtual_strip == strip_last_q) : (virtual_strip == 4'd0));
     issue.integer_position = ~virtual_quarter & ~virtual_round;
@@ -569,7 +574,6 @@ module fme_sequencer
       up_q <= 1'b0;
       row_q <= '0;
       warm_q <= '0;
-      fresh_q <= 1'b0;
     end else if (start_stage | start_quarter | stage_running) begin
       stage_state <= next_state;
       quarter_q <= next_quarter;
@@ -578,7 +582,6 @@ module fme_sequencer
       up_q <= next_up;
       row_q <= next_row;
       warm_q <= next_warm;
-      fresh_q <= next_fresh;
     end else if ((stage_state == STAGE_DRAIN) & quarter_q & (since_last_q == 5'(ACCUMULATE_DELAY + 1))) begin
       stage_state <= STAGE_IDLE;
       quarter_q <= 1'b0;
@@ -600,7 +603,7 @@ module fme_sequencer
     window_read_tile_col <= base_column;
   end
 
-  // lane fields, delayed to meet the read data at the lane groups
+  // row filter and lane fields, delayed to meet the read data
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_pipe <= '0;
@@ -614,48 +617,63 @@ module fme_sequencer
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      feed_load <= LOAD_HOLD;
-      op_kind <= OP_NONE;
+      op_history <= HISTORY_HOLD;
+      op_state <= 1'b0;
     end else begin
-      feed_load <= lane_pipe[LANE_DELAY - 1].load;
-      op_kind <= lane_pipe[LANE_DELAY - 1].kind;
+      op_history <= lane_pipe[FILTER_DELAY - 1].history;
+      op_state <= lane_pipe[FILTER_DELAY - 1].state;
     end
   end
 
   always_ff @(posedge clk) begin
-    current_shift <= lane_pipe[LANE_DELAY - 1].current_shift;
-    next_shift <= lane_pipe[LANE_DELAY - 1].next_shift;
-    op_up <= lane_pipe[LANE_DELAY - 1].up;
-    op_block_row <= lane_pipe[LANE_DELAY - 1].block_row;
-    op_first <= lane_pipe[LANE_DELAY - 1].first;
-    op_integer <= lane_pipe[LANE_DELAY - 1].integer_position;
+    current_shift <= lane_pipe[FILTER_DELAY - 1].current_shift;
+    next_shift <= lane_pipe[FILTER_DELAY - 1].next_shift;
+    op_second <= lane_pipe[FILTER_DELAY - 1].second;
+    op_up <= lane_pipe[FILTER_DELAY - 1].up;
+    op_block_row <= lane_pipe[FILTER_DELAY - 1].block_row;
+    op_first <= lane_pipe[FILTER_DELAY - 1].first;
+    op_integer <= lane_pipe[FILTER_DELAY - 1].integer_position;
   end
 
-  // lane positions: lane k takes position k in the first round and k + LANES
-  // in the second; quarter positions are around the half-stage winner
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_position
-    offset_t half_current;
-    offset_t half_next;
-    offset_t step_current;
-    offset_t step_next;
-    offset_t quarter_current;
-    offset_t quarter_next;
+  // horizontal offsets of the row filters: 2 (f - 1) in the half stage and
+  // the winner's plus f - 1 in the quarter stage
+  for (genvar filter = 0; filter < 3; filter++) begin : g_filter_offset
+    localparam int SECOND = second_position(filter);
+    localparam logic [2:0] HALF_FIRST = 3'(2 * (filter - 1));
+    localparam logic [2:0] STEP_FIRST = 3'(filter - 1);
+    localparam logic [2:0] HALF_SECOND = SECOND < 0 ? HALF_FIRST : HALF_OFFSETS[SECOND < 0 ? 0 : SECOND].x;
+    localparam logic [2:0] STEP_SECOND = SECOND < 0 ? STEP_FIRST : QUARTER_STEPS[SECOND < 0 ? 0 : SECOND].x;
 
+    logic [2:0] half_current;
+    logic [2:0] half_next;
+    logic [2:0] quarter_current;
+    logic [2:0] quarter_next;
+
+    assign half_current = lane_pipe[FILTER_DELAY - 1].round ? HALF_SECOND : HALF_FIRST;
+    assign half_next = lane_pipe[FILTER_DELAY - 1].next_round ? HALF_SECOND : HALF_FIRST;
+    assign quarter_current = winner_q.x + (lane_pipe[FILTER_DELAY - 1].round ? STEP_SECOND : STEP_FIRST);
+    assign quarter_next = winner_q.x + (lane_pipe[FILTER_DELAY - 1].next_round ? STEP_SECOND : STEP_FIRST);
+
+    always_ff @(posedge clk) begin
+      filter_offset_current[filter] <= lane_pipe[FILTER_DELAY - 1].quarter ? quarter_current : half_current;
+      filter_offset_next[filter] <= lane_pipe[FILTER_DELAY - 1].quarter ? quarter_next : half_next;
+    end
+  end
+
+  // vertical offsets of the lanes: lane k takes position k in the first round
+  // and k + LANES in the second
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_offset
     localparam int FIRST = lane;
     localparam int SECOND = (lane + LANES) % 8;
 
-    assign half_current = lane_pipe[LANE_DELAY - 1].round ? HALF_OFFSETS[SECOND] : HALF_OFFSETS[FIRST];
-    assign half_next = lane_pipe[LANE_DELAY - 1].next_round ? HALF_OFFSETS[SECOND] : HALF_OFFSETS[FIRST];
-    assign step_current = lane_pipe[LANE_DELAY - 1].round ? QUARTER_STEPS[SECOND] : QUARTER_STEPS[FIRST];
-    assign step_next = lane_pipe[LANE_DELAY - 1].next_round ? QUARTER_STEPS[SECOND] : QUARTER_STEPS[FIRST];
-    assign quarter_current.x = winner_q.x + step_current.x;
-    assign quarter_current.y = winner_q.y + step_current.y;
-    assign quarter_next.x = winner_q.x + step_next.x;
-    assign quarter_next.y = winner_q.y + step_next.y;
+    logic [2:0] half_offset;
+    logic [2:0] quarter_offset;
+
+    assign half_offset = lane_pipe[LANE_DELAY - 1].round ? HALF_OFFSETS[SECOND].y : HALF_OFFSETS[FIRST].y;
+    assign quarter_offset = winner_q.y + (lane_pipe[LANE_DELAY - 1].round ? QUARTER_STEPS[SECOND].y : QUARTER_STEPS[FIRST].y);
 
     always_ff @(posedge clk) begin
-      lane_offset_current[lane] <= lane_pipe[LANE_DELAY - 1].quarter ? quarter_current : half_current;
-      lane_offset_next[lane] <= lane_pipe[LANE_DELAY - 1].quarter ? quarter_next : half_next;
+      lane_offset[lane] <= lane_pipe[LANE_DELAY - 1].quarter ? quarter_offset : half_offset;
     end
   end
 

@@ -18,6 +18,7 @@ module fme_vertical_filter (
   logic [11:0] scaled;
 
   fme_filter_taps #(
+    .TAP_WIDTH(15),
     .WIDTH(24),
     .BASE(BASE)
   ) u_taps (

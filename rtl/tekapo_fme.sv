@@ -166,11 +166,10 @@ module tekapo_fme
     .pu_in_flight(pu_in_flight)
   );
 
-  // engine: sequencer, window and source buffers, lane groups, lanes and the
-  // integer scorer
+  // engine: sequencer, window and source buffers, the read register beside
+  // the row filters, three row filters, the lanes and the integer scorer
 
   localparam int ENGINE_ROUNDS = LANES < 8 ? 2 : 1;
-  localparam int LANE_GROUPS = (LANES + 1) / 2;
 
   logic window_read_strobe;
   logic window_read_buffer;
@@ -189,36 +188,45 @@ module tekapo_fme
   logic source_release_slot;
   logic window_release_strobe;
   logic window_release_buffer;
-  logic [2:0] feed_load;
   logic current_shift;
   logic next_shift;
-  logic [2:0] op_kind;
+  logic [1:0] op_history;
+  logic op_second;
+  logic op_state;
   logic op_up;
   logic [1:0] op_block_row;
   logic op_first;
   logic op_integer;
-  offset_t [LANES-1:0] lane_offset_current;
-  offset_t [LANES-1:0] lane_offset_next;
+  logic [2:0][2:0] filter_offset_current;
+  logic [2:0][2:0] filter_offset_next;
+  logic [LANES-1:0][2:0] lane_offset;
   logic lane_enable;
   logic integer_enable;
 
-  logic [LANE_GROUPS-1:0][1:0][11:0][7:0] group_feed_current;
-  logic [LANE_GROUPS-1:0][1:0][11:0][7:0] group_feed_next;
-  logic [LANE_GROUPS-1:0][2:0] group_op_kind;
-  logic [LANE_GROUPS-1:0] group_op_up;
-  logic [LANE_GROUPS-1:0][1:0] group_op_block_row;
-  logic [LANE_GROUPS-1:0] group_op_first;
-  logic [LANE_GROUPS-1:0] group_op_integer;
-  logic [LANE_GROUPS-1:0][3:0][7:0] group_source;
+  logic [1:0][11:0][7:0] feed_current;
+  logic [1:0][11:0][7:0] feed_next;
+  logic [1:0] filter_op_history;
+  logic filter_op_second;
+  logic filter_op_state;
+  logic filter_op_up;
+  logic [1:0] filter_op_block_row;
+  logic filter_op_first;
+  logic filter_op_integer;
+  logic [3:0][7:0] engine_source;
+
+  logic [2:0][8:0][3:0][14:0] filter_history;
+  logic [2:0] filter_state_valid;
+  logic [2:0] filter_state_up;
+  logic [2:0][1:0] filter_state_block_row;
+  logic [2:0] filter_state_first;
+  logic [2:0][3:0][8:0] filter_integer_prediction;
+  logic [2:0] filter_integer_valid;
+  logic [2:0][1:0] filter_integer_block_row;
+  logic [2:0] filter_integer_first;
 
   logic [LANES-1:0][22:0] lane_round_satd;
   logic [LANES-1:0][22:0] lane_first_round_satd;
-  logic [3:0][8:0] integer_prediction;
-  logic integer_valid;
-  logic [1:0] integer_block_row;
-  logic integer_first;
   logic integer_clk;
-  logic integer_restart;
   logic [22:0] integer_satd;
   logic [22:0] lane_satd [8];
 
@@ -273,16 +281,18 @@ module tekapo_fme
     .source_read_row(source_read_row),
     .source_read_col16(source_read_col16),
     .source_select(source_select),
-    .feed_load(feed_load),
     .current_shift(current_shift),
     .next_shift(next_shift),
-    .op_kind(op_kind),
+    .op_history(op_history),
+    .op_second(op_second),
+    .op_state(op_state),
     .op_up(op_up),
     .op_block_row(op_block_row),
     .op_first(op_first),
     .op_integer(op_integer),
-    .lane_offset_current(lane_offset_current),
-    .lane_offset_next(lane_offset_next),
+    .filter_offset_current(filter_offset_current),
+    .filter_offset_next(filter_offset_next),
+    .lane_offset(lane_offset),
     .lane_enable(lane_enable),
     .integer_enable(integer_enable)
   );
@@ -319,42 +329,80 @@ module tekapo_fme
     .source_read_data(source_read_data)
   );
 
-  // lane groups, one read register for every two lanes
-  for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_lane_group
-    fme_lane_group #(
-      .ROUNDS(ENGINE_ROUNDS)
-    ) u_lane_group (
+  fme_lane_group #(
+    .ROUNDS(ENGINE_ROUNDS)
+  ) u_lane_group (
+    .clk(clk_core),
+    .reset(reset_core),
+    .window_read_data(window_read_data),
+    .current_shift(current_shift),
+    .next_shift(next_shift),
+    .op_history(op_history),
+    .op_second(op_second),
+    .op_state(op_state),
+    .op_up(op_up),
+    .op_block_row(op_block_row),
+    .op_first(op_first),
+    .op_integer(op_integer),
+    .source_read_data(source_read_data),
+    .source_select(source_select),
+    .feed_current(feed_current),
+    .feed_next(feed_next),
+    .filter_op_history(filter_op_history),
+    .filter_op_second(filter_op_second),
+    .filter_op_state(filter_op_state),
+    .filter_op_up(filter_op_up),
+    .filter_op_block_row(filter_op_block_row),
+    .filter_op_first(filter_op_first),
+    .filter_op_integer(filter_op_integer),
+    .source(engine_source)
+  );
+
+  // row filters of horizontal offsets -2, 0 and 2 in the half stage; the
+  // filter of offset 0 also feeds the integer scorer
+  for (genvar filter = 0; filter < 3; filter++) begin : g_row_filter
+    logic filter_clk;
+
+    fme_clock_gate u_clock_gate (
       .clk(clk_core),
+      .enable(lane_enable | reset_core),
+      .test_enable(scan_en),
+      .gated_clk(filter_clk)
+    );
+
+    fme_row_filter #(
+      .INTEGER_TAP(filter == 1)
+    ) u_row_filter (
+      .clk(filter_clk),
       .reset(reset_core),
-      .window_read_data(window_read_data),
-      .feed_load(feed_load),
-      .current_shift(current_shift),
-      .next_shift(next_shift),
-      .op_kind(op_kind),
-      .op_up(op_up),
-      .op_block_row(op_block_row),
-      .op_first(op_first),
-      .op_integer(op_integer),
-      .source_read_data(source_read_data),
-      .source_select(source_select),
-      .feed_current(group_feed_current[group]),
-      .feed_next(group_feed_next[group]),
-      .lane_op_kind(group_op_kind[group]),
-      .lane_op_up(group_op_up[group]),
-      .lane_op_block_row(group_op_block_row[group]),
-      .lane_op_first(group_op_first[group]),
-      .lane_op_integer(group_op_integer[group]),
-      .source(group_source[group])
+      .feed_current(feed_current),
+      .feed_next(feed_next),
+      .op_history(filter_op_history),
+      .op_second(filter_op_second),
+      .op_state(filter_op_state),
+      .op_up(filter_op_up),
+      .op_block_row(filter_op_block_row),
+      .op_first(filter_op_first),
+      .op_integer(filter_op_integer),
+      .offset_current(filter_offset_current[filter]),
+      .offset_next(filter_offset_next[filter]),
+      .history(filter_history[filter]),
+      .state_valid(filter_state_valid[filter]),
+      .state_up(filter_state_up[filter]),
+      .state_block_row(filter_state_block_row[filter]),
+      .state_first(filter_state_first[filter]),
+      .integer_prediction(filter_integer_prediction[filter]),
+      .integer_valid(filter_integer_valid[filter]),
+      .integer_block_row(filter_integer_block_row[filter]),
+      .integer_first(filter_integer_first[filter])
     );
   end
 
-  // lanes; lane 1 also feeds the integer scorer
+  // lane k reads the row filter of its first-round horizontal offset
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int FILTER = HALF_OFFSETS[lane].x[2] ? 0 : (HALF_OFFSETS[lane].x == 3'd0 ? 1 : 2);
+
     logic lane_clk;
-    logic [3:0][8:0] lane_integer_prediction;
-    logic lane_integer_valid;
-    logic [1:0] lane_integer_block_row;
-    logic lane_integer_first;
 
     fme_clock_gate u_clock_gate (
       .clk(clk_core),
@@ -364,35 +412,20 @@ module tekapo_fme
     );
 
     fme_lane #(
-      .ROUNDS(ENGINE_ROUNDS),
-      .INTEGER_TAP(lane == 1)
+      .ROUNDS(ENGINE_ROUNDS)
     ) u_lane (
       .clk(lane_clk),
       .reset(reset_core),
-      .feed_current(group_feed_current[lane / 2]),
-      .feed_next(group_feed_next[lane / 2]),
-      .op_kind(group_op_kind[lane / 2]),
-      .op_up(group_op_up[lane / 2]),
-      .op_block_row(group_op_block_row[lane / 2]),
-      .op_first(group_op_first[lane / 2]),
-      .op_integer(group_op_integer[lane / 2]),
-      .offset_current(lane_offset_current[lane]),
-      .offset_next(lane_offset_next[lane]),
-      .source(group_source[lane / 2]),
+      .history(filter_history[FILTER]),
+      .state_valid(filter_state_valid[FILTER]),
+      .state_up(filter_state_up[FILTER]),
+      .state_block_row(filter_state_block_row[FILTER]),
+      .state_first(filter_state_first[FILTER]),
+      .offset(lane_offset[lane]),
+      .source(engine_source),
       .satd(lane_round_satd[lane]),
-      .satd_first_round(lane_first_round_satd[lane]),
-      .integer_prediction(lane_integer_prediction),
-      .integer_valid(lane_integer_valid),
-      .integer_block_row(lane_integer_block_row),
-      .integer_first(lane_integer_first)
+      .satd_first_round(lane_first_round_satd[lane])
     );
-
-    if (lane == 1) begin : g_integer_tap
-      assign integer_prediction = lane_integer_prediction;
-      assign integer_valid = lane_integer_valid;
-      assign integer_block_row = lane_integer_block_row;
-      assign integer_first = lane_integer_first;
-    end
   end
 
   // integer scorer
@@ -408,13 +441,13 @@ module tekapo_fme
   ) u_integer_scorer (
     .clk(integer_clk),
     .reset(reset_core),
-    .valid(integer_valid),
-    .block_row(integer_block_row),
-    .first(integer_first),
-    .prediction(integer_prediction),
-    .source(group_source[0]),
+    .valid(filter_integer_valid[1]),
+    .block_row(filter_integer_block_row[1]),
+    .first(filter_integer_first[1]),
+    .prediction(filter_integer_prediction[1]),
+    .source(engine_source),
     .satd(integer_satd),
-    .restart(integer_restart)
+    .restart()
   );
 
   // SATD of position k: lane k, or with two rounds the first-round copy of
