@@ -7,18 +7,17 @@ module fme_lane
   input  logic reset,
   input  logic [8:0][3:0][14:0] history,
   input  logic state_valid,
-  input  logic state_up,
   input  logic [1:0] state_block_row,
   input  logic state_first,
-  input  logic [2:0] offset,
+  input  logic window,
+  input  logic [2:0] phase,
   input  logic [3:0][7:0] source,
   output logic [22:0] satd,
   output logic [22:0] satd_first_round
 );
 
-  logic [2:0] offset_q;
-  logic upper_window;
-  logic [2:0] phase;
+  logic window_q;
+  logic [2:0] phase_q;
   logic [3:0][7:0] prediction;
   logic [3:0][8:0] prediction_wide;
   logic valid_v1;
@@ -29,24 +28,12 @@ module fme_lane
   logic first_v2;
   logic restart;
 
-  // vertical offset, registered with the history state
+  // Window and phase of the vertical filter, registered here with the history
+  // state. The history holds rows j to j + 8, so window 1 takes positions 1
+  // to 8; going up the rows are in reverse order and the phase is mirrored.
   always_ff @(posedge clk) begin
-    offset_q <= offset;
-  end
-
-  // The history holds rows j to j + 8, top first going down and bottom first
-  // going up. Integer step 0 takes rows j + 1 to j + 8 and step -1 rows j to
-  // j + 7; going up the taps run backwards, so the phase is mirrored, and
-  // phase 4 is phase 0 mirrored.
-  assign upper_window = ~offset_q[2] ^ state_up;
-
-  always_comb begin
-    phase = {1'b0, offset_q[1:0]};
-    if (state_up & (offset_q[1:0] == 2'd0)) begin
-      phase = 3'd4;
-    end else if (state_up) begin
-      phase = 3'd4 - {1'b0, offset_q[1:0]};
-    end
+    window_q <= window;
+    phase_q <= phase;
   end
 
   for (genvar column = 0; column < 4; column++) begin : g_vertical
@@ -54,14 +41,14 @@ module fme_lane
 
     always_comb begin
       for (int position = 0; position < 8; position++) begin
-        taps[position] = upper_window ? history[position + 1][column] : history[position][column];
+        taps[position] = window_q ? history[position + 1][column] : history[position][column];
       end
     end
 
     fme_vertical_filter u_filter (
       .clk(clk),
       .history(taps),
-      .phase(phase),
+      .phase(phase_q),
       .prediction(prediction[column])
     );
 

@@ -2,28 +2,13 @@ module fme_lane_group #(
   parameter int ROUNDS = 1
 )(
   input  logic clk,
-  input  logic reset,
   input  logic [255:0] window_read_data,
   input  logic current_shift,
   input  logic next_shift,
-  input  logic [1:0] op_history,
-  input  logic op_second,
-  input  logic op_state,
-  input  logic op_up,
-  input  logic [1:0] op_block_row,
-  input  logic op_first,
-  input  logic op_integer,
   input  logic [127:0] source_read_data,
   input  logic [1:0] source_select,
   output logic [1:0][11:0][7:0] feed_current,
   output logic [1:0][11:0][7:0] feed_next,
-  output logic [1:0] filter_op_history,
-  output logic filter_op_second,
-  output logic filter_op_state,
-  output logic filter_op_up,
-  output logic [1:0] filter_op_block_row,
-  output logic filter_op_first,
-  output logic filter_op_integer,
   output logic [3:0][7:0] source
 );
 
@@ -33,24 +18,6 @@ module fme_lane_group #(
   // second register of the read data, beside the row filters
   always_ff @(posedge clk) begin
     rows <= window_read_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      filter_op_history <= 2'd0;
-      filter_op_state <= 1'b0;
-    end else begin
-      filter_op_history <= op_history;
-      filter_op_state <= op_state;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    filter_op_second <= op_second;
-    filter_op_up <= op_up;
-    filter_op_block_row <= op_block_row;
-    filter_op_first <= op_first;
-    filter_op_integer <= op_integer;
   end
 
   // The current strip starts at column 0 of the read and the next at column 4,

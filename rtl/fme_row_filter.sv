@@ -10,7 +10,6 @@ module fme_row_filter
   input  logic [1:0] op_history,
   input  logic op_second,
   input  logic op_state,
-  input  logic op_up,
   input  logic [1:0] op_block_row,
   input  logic op_first,
   input  logic op_integer,
@@ -18,7 +17,6 @@ module fme_row_filter
   input  logic [2:0] offset_next,
   output logic [8:0][3:0][14:0] history,
   output logic state_valid,
-  output logic state_up,
   output logic [1:0] state_block_row,
   output logic state_first,
   output logic [3:0][8:0] integer_prediction,
@@ -51,30 +49,48 @@ module fme_row_filter
 
   logic [1:0] history_q;
   logic state_q;
-  logic up_q;
   logic [1:0] block_row_q;
   logic first_q;
 
   logic [8:0][3:0][14:0] history_next;
 
-  // horizontal offsets, registered with the feed
+  logic [1:0] op_history_q;
+  logic op_second_q;
+  logic op_state_q;
+  logic [1:0] op_block_row_q;
+  logic op_first_q;
+
+  // operation and horizontal offsets, registered with the feed
   always_ff @(posedge clk) begin
+    if (reset) begin
+      op_history_q <= HISTORY_HOLD;
+      op_state_q <= 1'b0;
+    end else begin
+      op_history_q <= op_history;
+      op_state_q <= op_state;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_second_q <= op_second;
+    op_block_row_q <= op_block_row;
+    op_first_q <= op_first;
     current_q <= offset_current;
     next_q <= offset_next;
   end
 
   // A pair step filters the read's two rows into the current history; every
   // other step filters one row for the current strip and for the next one.
-  assign pair = op_history == HISTORY_PAIR;
+  assign pair = op_history_q == HISTORY_PAIR;
 
   always_comb begin
     current_row = feed_current[FIRST];
-    if (~pair & op_second) begin
+    if (~pair & op_second_q) begin
       current_row = feed_current[SECOND];
     end
     if (pair) begin
       next_row = feed_current[SECOND];
-    end else if (op_second) begin
+    end else if (op_second_q) begin
       next_row = feed_next[SECOND];
     end else begin
       next_row = feed_next[FIRST];
@@ -112,15 +128,14 @@ module fme_row_filter
       history_q <= HISTORY_HOLD;
       state_q <= 1'b0;
     end else begin
-      history_q <= op_history;
-      state_q <= op_state;
+      history_q <= op_history_q;
+      state_q <= op_state_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    up_q <= op_up;
-    block_row_q <= op_block_row;
-    first_q <= op_first;
+    block_row_q <= op_block_row_q;
+    first_q <= op_first_q;
   end
 
   // Nine rows: the lanes of one horizontal offset need rows j to j + 8
@@ -168,7 +183,6 @@ module fme_row_filter
   end
 
   always_ff @(posedge clk) begin
-    state_up <= up_q;
     state_block_row <= block_row_q;
     state_first <= first_q;
   end
@@ -177,6 +191,7 @@ module fme_row_filter
   // offset 0 in the half stage: its values are 64 (sample + 96), and row
   // j + 4 sits at position 4 in both directions.
   if (INTEGER_TAP) begin : g_integer
+    logic integer_op_q;
     logic integer_q;
     logic [3:0][8:0] integer_sample_q;
     logic integer_state;
@@ -185,7 +200,8 @@ module fme_row_filter
     logic integer_first_q;
 
     always_ff @(posedge clk) begin
-      integer_q <= op_integer;
+      integer_op_q <= op_integer;
+      integer_q <= integer_op_q;
       integer_state <= integer_q;
       for (int column = 0; column < 4; column++) begin
         integer_sample_q[column] <= history[4][column][14:6];

@@ -74,13 +74,13 @@ module fme_sequencer
   output logic [1:0] op_history,
   output logic op_second,
   output logic op_state,
-  output logic op_up,
   output logic [1:0] op_block_row,
   output logic op_first,
   output logic op_integer,
   output logic [2:0][2:0] filter_offset_current,
   output logic [2:0][2:0] filter_offset_next,
-  output logic [LANES-1:0][2:0] lane_offset,
+  output logic [LANES-1:0] lane_window,
+  output logic [LANES-1:0][2:0] lane_phase,
   output logic lane_enable,
   output logic integer_enable
 );
@@ -629,7 +629,6 @@ module fme_sequencer
     current_shift <= lane_pipe[FILTER_DELAY - 1].current_shift;
     next_shift <= lane_pipe[FILTER_DELAY - 1].next_shift;
     op_second <= lane_pipe[FILTER_DELAY - 1].second;
-    op_up <= lane_pipe[FILTER_DELAY - 1].up;
     op_block_row <= lane_pipe[FILTER_DELAY - 1].block_row;
     op_first <= lane_pipe[FILTER_DELAY - 1].first;
     op_integer <= lane_pipe[FILTER_DELAY - 1].integer_position;
@@ -660,20 +659,34 @@ module fme_sequencer
     end
   end
 
-  // vertical offsets of the lanes: lane k takes position k in the first round
-  // and k + LANES in the second
+  // Vertical filter of each lane: lane k takes position k in the first round
+  // and k + LANES in the second. The row history holds rows j to j + 8, top
+  // first going down and bottom first going up; integer step 0 takes the
+  // window at positions 1 to 8 going down, and going up the phase is mirrored,
+  // phase 4 being phase 0 mirrored.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_offset
     localparam int FIRST = lane;
     localparam int SECOND = (lane + LANES) % 8;
 
     logic [2:0] half_offset;
     logic [2:0] quarter_offset;
+    logic [2:0] offset;
+    logic up;
 
     assign half_offset = lane_pipe[LANE_DELAY - 1].round ? HALF_OFFSETS[SECOND].y : HALF_OFFSETS[FIRST].y;
     assign quarter_offset = winner_q.y + (lane_pipe[LANE_DELAY - 1].round ? QUARTER_STEPS[SECOND].y : QUARTER_STEPS[FIRST].y);
+    assign offset = lane_pipe[LANE_DELAY - 1].quarter ? quarter_offset : half_offset;
+    assign up = lane_pipe[LANE_DELAY - 1].up;
 
     always_ff @(posedge clk) begin
-      lane_offset[lane] <= lane_pipe[LANE_DELAY - 1].quarter ? quarter_offset : half_offset;
+      lane_window[lane] <= ~offset[2] ^ up;
+      if (~up) begin
+        lane_phase[lane] <= {1'b0, offset[1:0]};
+      end else if (offset[1:0] == 2'd0) begin
+        lane_phase[lane] <= 3'd4;
+      end else begin
+        lane_phase[lane] <= 3'd4 - {1'b0, offset[1:0]};
+      end
     end
   end
 

@@ -166,8 +166,8 @@ module tekapo_fme
     .pu_in_flight(pu_in_flight)
   );
 
-  // engine: sequencer, window and source buffers, the read register beside
-  // the row filters, three row filters, the lanes and the integer scorer
+  // engine: sequencer, window and source buffers, the second read register,
+  // three row filters, the lanes and the integer scorer
 
   localparam int ENGINE_ROUNDS = LANES < 8 ? 2 : 1;
 
@@ -193,30 +193,22 @@ module tekapo_fme
   logic [1:0] op_history;
   logic op_second;
   logic op_state;
-  logic op_up;
   logic [1:0] op_block_row;
   logic op_first;
   logic op_integer;
   logic [2:0][2:0] filter_offset_current;
   logic [2:0][2:0] filter_offset_next;
-  logic [LANES-1:0][2:0] lane_offset;
+  logic [LANES-1:0] lane_window;
+  logic [LANES-1:0][2:0] lane_phase;
   logic lane_enable;
   logic integer_enable;
 
   logic [1:0][11:0][7:0] feed_current;
   logic [1:0][11:0][7:0] feed_next;
-  logic [1:0] filter_op_history;
-  logic filter_op_second;
-  logic filter_op_state;
-  logic filter_op_up;
-  logic [1:0] filter_op_block_row;
-  logic filter_op_first;
-  logic filter_op_integer;
   logic [3:0][7:0] engine_source;
 
   logic [2:0][8:0][3:0][14:0] filter_history;
   logic [2:0] filter_state_valid;
-  logic [2:0] filter_state_up;
   logic [2:0][1:0] filter_state_block_row;
   logic [2:0] filter_state_first;
   logic [2:0][3:0][8:0] filter_integer_prediction;
@@ -286,13 +278,13 @@ module tekapo_fme
     .op_history(op_history),
     .op_second(op_second),
     .op_state(op_state),
-    .op_up(op_up),
     .op_block_row(op_block_row),
     .op_first(op_first),
     .op_integer(op_integer),
     .filter_offset_current(filter_offset_current),
     .filter_offset_next(filter_offset_next),
-    .lane_offset(lane_offset),
+    .lane_window(lane_window),
+    .lane_phase(lane_phase),
     .lane_enable(lane_enable),
     .integer_enable(integer_enable)
   );
@@ -333,28 +325,13 @@ module tekapo_fme
     .ROUNDS(ENGINE_ROUNDS)
   ) u_lane_group (
     .clk(clk_core),
-    .reset(reset_core),
     .window_read_data(window_read_data),
     .current_shift(current_shift),
     .next_shift(next_shift),
-    .op_history(op_history),
-    .op_second(op_second),
-    .op_state(op_state),
-    .op_up(op_up),
-    .op_block_row(op_block_row),
-    .op_first(op_first),
-    .op_integer(op_integer),
     .source_read_data(source_read_data),
     .source_select(source_select),
     .feed_current(feed_current),
     .feed_next(feed_next),
-    .filter_op_history(filter_op_history),
-    .filter_op_second(filter_op_second),
-    .filter_op_state(filter_op_state),
-    .filter_op_up(filter_op_up),
-    .filter_op_block_row(filter_op_block_row),
-    .filter_op_first(filter_op_first),
-    .filter_op_integer(filter_op_integer),
     .source(engine_source)
   );
 
@@ -377,18 +354,16 @@ module tekapo_fme
       .reset(reset_core),
       .feed_current(feed_current),
       .feed_next(feed_next),
-      .op_history(filter_op_history),
-      .op_second(filter_op_second),
-      .op_state(filter_op_state),
-      .op_up(filter_op_up),
-      .op_block_row(filter_op_block_row),
-      .op_first(filter_op_first),
-      .op_integer(filter_op_integer),
+      .op_history(op_history),
+      .op_second(op_second),
+      .op_state(op_state),
+      .op_block_row(op_block_row),
+      .op_first(op_first),
+      .op_integer(op_integer),
       .offset_current(filter_offset_current[filter]),
       .offset_next(filter_offset_next[filter]),
       .history(filter_history[filter]),
       .state_valid(filter_state_valid[filter]),
-      .state_up(filter_state_up[filter]),
       .state_block_row(filter_state_block_row[filter]),
       .state_first(filter_state_first[filter]),
       .integer_prediction(filter_integer_prediction[filter]),
@@ -418,10 +393,10 @@ module tekapo_fme
       .reset(reset_core),
       .history(filter_history[FILTER]),
       .state_valid(filter_state_valid[FILTER]),
-      .state_up(filter_state_up[FILTER]),
       .state_block_row(filter_state_block_row[FILTER]),
       .state_first(filter_state_first[FILTER]),
-      .offset(lane_offset[lane]),
+      .window(lane_window[lane]),
+      .phase(lane_phase[lane]),
       .source(engine_source),
       .satd(lane_round_satd[lane]),
       .satd_first_round(lane_first_round_satd[lane])
