@@ -16,7 +16,8 @@ STAMPS := $(BUILD)/stamps
 LIBRARY_SCRIPTS := flow/libraries.tcl flow/design.tcl flow/constraints.tcl
 MACROS := fakeram_256x64 fakeram_256x128 fakeregfile_64x64
 
-.PHONY: all synth floorplan place cts reports ci-flow check-floorplan check-floorplan-bad early clean-layout FORCE
+.PHONY: all synth floorplan place cts global-route route eco gds routed-reports views picture reports ci-flow check-floorplan \
+  check-floorplan-bad early clean-layout FORCE
 .DELETE_ON_ERROR:
 
 all: reports
@@ -46,6 +47,7 @@ $(eval $(call stamp,$(1),flow/$(2).tcl $(LIBRARY_SCRIPTS) $(3) $(5),$(4)))
 $(LAYOUT)/$(1).odb: $(STAMPS)/$(1).sha256
 	@mkdir -p $$(@D) $(REPORTS)
 	FLOW_INPUT=$(3) FLOW_OUTPUT=$$@ FLOW_REPORTS=$(REPORTS) FLOW_NETLIST=$(SYNTH)/synth.v FLOW_SDC=constraints/func.sdc \
+	FLOW_SHIFT_SDC=constraints/flow_shift.sdc FLOW_ROUTE_DRC=$(REPORTS)/route_drc.rpt \
 	$$(call layout,flow/$(2).tcl,$(LAYOUT)/$(1).log)
 endef
 
@@ -59,11 +61,79 @@ $(eval $(call stage,7_global_place,global_place,$(LAYOUT)/6_pdn.odb,PLACE_DENSIT
 $(eval $(call stage,8_scan_stitch,scan_stitch,$(LAYOUT)/7_global_place.odb,SCAN_CHAIN_LIMIT SCAN_BAND_HEIGHT,constraints/func.sdc))
 $(eval $(call stage,9_place,detail_place,$(LAYOUT)/8_scan_stitch.odb,DETAIL_PAD FLOW_THREADS,constraints/func.sdc))
 
-$(eval $(call stage,10_cts,cts,$(LAYOUT)/9_place.odb,CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT FLOW_THREADS,constraints/func.sdc))
+# clock tree, shift-mode hold, routing, fill and the ECO round
+$(eval $(call stage,10_cts,cts,$(LAYOUT)/9_place.odb,CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_WINDOW SRAM_CLOCK_REACH SRAM_CLOCK_DRIVE SRAM_CLOCK_BUFFER SRAM_CLOCK_STAGE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT FLOW_THREADS,constraints/func.sdc flow/clock.tcl))
+$(eval $(call stage,11_shift_hold,shift_hold,$(LAYOUT)/10_cts.odb,HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT FLOW_THREADS,constraints/shift.sdc constraints/flow_shift.sdc))
+$(eval $(call stage,12_global_route,global_route,$(LAYOUT)/11_shift_hold.odb,SLEW_MARGIN CAP_MARGIN ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT FLOW_THREADS,constraints/func.sdc))
+$(eval $(call stage,13_detail_route,detail_route,$(LAYOUT)/12_global_route.odb,ROUTE_END_ITERATIONS FLOW_THREADS,constraints/func.sdc))
+$(eval $(call stage,14_fill,fill,$(LAYOUT)/13_detail_route.odb,FILL_CELLS))
+$(eval $(call stage,15_eco,eco,$(LAYOUT)/14_fill.odb,ECO_HOLD_SLACK_MARGIN ECO_SLEW_MARGIN HOLD_BUFFER_PERCENT ROUTE_END_ITERATIONS FILL_CELLS TAP_CELL RCX_RULES FLOW_THREADS,constraints/func.sdc))
 
 floorplan: $(LAYOUT)/6_pdn.odb
 place: $(LAYOUT)/9_place.odb
-cts: $(LAYOUT)/10_cts.odb
+cts: $(LAYOUT)/11_shift_hold.odb
+global-route: $(LAYOUT)/12_global_route.odb
+route: $(LAYOUT)/final.def
+eco: $(LAYOUT)/15_eco.odb
+
+# The ECO round writes its database, DEF and netlist; they are the final ones, also where it had nothing to repair.
+$(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v &: $(LAYOUT)/15_eco.odb
+	cp $(LAYOUT)/15_eco.odb $(LAYOUT)/final.odb
+	cp $(LAYOUT)/15_eco.def $(LAYOUT)/final.def
+	cp $(LAYOUT)/15_eco.v $(LAYOUT)/final.v
+
+# GDS: the kit's cell layouts merged into the final DEF, macros as empty black boxes
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/stream_gds.py
+	$(call stream,flow/stream_gds.py,-rd def=$< -rd gds=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lefs=$(STREAM_LEFS)" \
+	  -rd "cells=$(STREAM_CELLS)" -rd 'allow_empty=$(GDS_ALLOW_EMPTY)',$(LAYOUT)/final_gds.log) || { tail -5 $(LAYOUT)/final_gds.log; exit 1; }
+	@grep '^stream' $(LAYOUT)/final_gds.log
+
+gds: $(LAYOUT)/final.gds
+
+# routed timing, extracted, in both modes at both corners
+ROUTED_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/routed_$(mode)_$(corner).rpt))
+$(eval $(call stamp,routed,flow/routed_timing.tcl flow/clock.tcl $(LIBRARY_SCRIPTS) $(LAYOUT)/final.odb constraints/func.sdc constraints/shift.sdc constraints/flow_shift.sdc,RCX_RULES))
+$(REPORTS)/routed_%.rpt: $(STAMPS)/routed.sha256 $(LAYOUT)/final.odb
+	@mkdir -p $(@D)
+	FLOW_INPUT=$(LAYOUT)/final.odb FLOW_REPORT=$@ FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+	FLOW_SDC=$(if $(filter func_%,$*),constraints/func.sdc,constraints/flow_shift.sdc) \
+	$(call layout,flow/routed_timing.tcl,$(REPORTS)/routed_$*.log)
+
+$(REPORTS)/routed_summary.txt: $(ROUTED_REPORTS)
+	tail -q -n 1 $^ > $@
+	@cat $@
+
+routed-reports: $(REPORTS)/routed_summary.txt
+
+# hand-off views: GDS, abstract, Liberty and SPEF per corner, netlist and constraints
+VIEWS := $(BUILD)/views
+$(VIEWS)/views.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(LAYOUT)/final.odb $(VIEWS)/views.sdc flow/views.tcl $(LIBRARY_SCRIPTS)
+	FLOW_INPUT=$(LAYOUT)/final.odb FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$* FLOW_SDC=$(VIEWS)/views.sdc \
+	$(call layout,flow/views.tcl,$(VIEWS)/views_$*.log)
+
+$(VIEWS)/$(TOP).gds: $(LAYOUT)/final.gds
+	cp $< $@
+
+$(VIEWS)/$(TOP).v: $(LAYOUT)/final.v
+	cp $< $@
+
+views: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v
+	@ls -l $(VIEWS)/$(TOP)*
+
+# picture of the routed layout for the README
+doc/images/routed.png: $(LAYOUT)/final.gds flow/routed_picture.py
+	$(call stream,flow/routed_picture.py,-rd gds=$< -rd png=$@ -rd size=$(PICTURE_SIZE),$(LAYOUT)/routed_picture.log) \
+	   || { tail -5 $(LAYOUT)/routed_picture.log; exit 1; }
+	@ls -l $@
+
+picture: doc/images/routed.png
 
 # placed timing in both modes at both corners
 TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/placed_$(mode)_$(corner).rpt))
@@ -109,3 +179,6 @@ check-floorplan-bad: $(LAYOUT)/9_place.odb
 	  fi; \
 	  echo "$$mutation: caught"; grep '^FAIL' $(BUILD)/mutations/$$mutation.check.log; \
 	done
+
+include ci.mk
+include checks.mk

@@ -1,4 +1,6 @@
-# Reads an SDC file and stops on any warning, so that a constraint that matches nothing fails the stage.
+# Reads an SDC file and stops on any warning, so that a constraint that matches nothing fails the stage. With two
+# corners loaded, the timer links the fast libraries while the SDC is read and warns about arcs missing from a few
+# of their cells (STA-1122); those warnings concern the libraries, not the constraints, and are passed over.
 proc read_constraints {file} {
   utl::redirectStringBegin
   set failed [catch {read_sdc $file} message]
@@ -7,7 +9,7 @@ proc read_constraints {file} {
   if {$failed} {
     error "constraints: $file: $message"
   }
-  set warnings [regexp -all -inline -line {^.*WARNING.*$} $text]
+  set warnings [lsearch -all -inline -not [regexp -all -inline -line {^.*WARNING.*$} $text] {*STA-1122*}]
   if {[llength $warnings]} {
     error "constraints: $file gave [llength $warnings] warnings, such as [lindex $warnings 0]"
   }

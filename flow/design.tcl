@@ -37,3 +37,9 @@ proc microns {value} {
 proc dbu {value} {
   expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}

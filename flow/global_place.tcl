@@ -7,7 +7,7 @@ read_db $::env(FLOW_INPUT)
 read_timing_views slow
 read_constraints $::env(FLOW_SDC)
 set_wire_values
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Scan inputs are wired when the chains are stitched after this step.
 check_constrained {*/SI}

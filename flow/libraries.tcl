@@ -35,6 +35,9 @@ proc read_timing_views {corner {defined 0}} {
       read_liberty $file
     }
   }
+
+  # Clock gates stay LVT when the tree builder or repair sizes them.
+  set_dont_use [get_lib_cells {*/ICG*_ASAP7_75t_R */ICG*_ASAP7_75t_SL}]
 }
 
 proc set_wire_values {} {

@@ -3,6 +3,8 @@ export SYNTH_THREADS := 8
 
 # every layout stage
 export FLOW_THREADS := 8
+export SIGNAL_LAYERS := M2-M7
+export CLOCK_LAYERS := M4-M7
 
 # floorplan
 export FLOORPLAN_UTILIZATION := 0.53
@@ -52,6 +54,35 @@ export DETAIL_PAD := 0
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW := 40
-export SETUP_MARGIN := 10
-export HOLD_MARGIN := 10
+# The SRAM clocks aim 8 ps ahead of the register mean and stand within 22 ps on placement estimates, which put
+# them 9 to 19 ps later, against the registers, than extraction of the routed tree does.
+export SRAM_CLOCK_LEAD := 8
+export SRAM_CLOCK_WINDOW := 22
+export SRAM_CLOCK_REACH := 120
+export SRAM_CLOCK_DRIVE := 40
+export SRAM_CLOCK_BUFFER := BUFx16f_ASAP7_75t_L
+export SRAM_CLOCK_STAGE := 50
+export SETUP_SLACK_MARGIN := 10
+export HOLD_SLACK_MARGIN := 10
 export HOLD_BUFFER_PERCENT := 10
+
+# global route, with repair on its wires; without a margin sign-off found slews 2% over the limit
+export SLEW_MARGIN := 10
+export CAP_MARGIN := 10
+export ROUTE_ADJUSTMENT := 0.25
+export ROUTE_LAYER_ADJUSTMENTS := M2 0.4 M3 0.3
+
+# detailed route and fill
+export ROUTE_END_ITERATIONS := 64
+export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# ECO round on the routed design
+export ECO_HOLD_SLACK_MARGIN := 5
+export ECO_SLEW_MARGIN := 5
+
+# GDS and picture: macros without a layout stay black boxes
+export GDS_ALLOW_EMPTY := fake.*
+export PICTURE_SIZE := 900
+
+# extraction for the ECO round, the routed reports and the views
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
