@@ -321,3 +321,46 @@ core period.
 
 Scan chains hold at most 500 flops each, one clock domain a chain, so no lockup latches are needed. The reset
 synchronizers' flops stay off the chains.
+
+Floorplan
+---------
+
+The outline is 1.3 times as wide as tall and sized so that the cells, with scan flops, and the macros fill 53% of the
+core. The first synthesis with four lanes gave 13,650 um2 of cells after the scan swap and the macros take 12,874 um2,
+so the core is 255.2 x 196.3 um (50,094 um2) inside a 2.16 um margin, and the die is 259.5 x 200.6 um. The floorplan
+script derives every region from these numbers, so a new synthesis moves them with it.
+
+The keep-out for the process monitor and thermal sensor is 24 x 24 um, centered at 40% of the die width and 55% of its
+height. It holds a hard placement blockage and routing obstructions on M1 to M4, so the M1 and M2 rails stop at its
+edges. M5 to M7 cross it.
+
+================================  ===========================================================================
+Region                            Contents
+================================  ===========================================================================
+north band, flush with the top    the eight reference macros as four pairs, bank k of buffers A and B facing one
+                                  12 um channel with their read registers; the collocated register file in the
+                                  north-east corner; ``ref_`` and ``col_`` pins on M5 over the gap between them
+south-west corner                 the two source macros, flush with the west and south edges; ``pu_`` and ``src_``
+                                  pins on M4 above them
+south band                        the six motion macros (four line, two current-CTU) as three pairs, with a gap at
+                                  the middle of the edge for the clock entry; ``ctl_``, reset and scan pins on M5 at
+                                  the east end
+middle                            lanes, integer scorer, sequencer, predictor, rate unit and compare tree, placed by
+                                  the timing-driven placer around the keep-out
+east edge                         ``result_`` and ``motion_`` pins on M4, with their registers
+================================  ===========================================================================
+
+Macros are placed in orientation N or FN, so that each pair's M4 pins face their shared channel. Rows in a channel are
+too short for the tap step, so the floorplan script puts a tap in every channel row, which keeps every cell within
+30 um of a tap. Signals route on M1 to M7. Power uses M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9 mesh,
+and each macro's M4 supply pins are strapped from M5. M8 and M9 carry nothing else.
+
+Clock tree
+----------
+
+``clk_core`` enters at the middle of the south edge, east of the keep-out, so that the farthest sink, a reference macro
+in the north-west corner, lies about 270 um away. The SRAM clock pins hang on the register tree and are balanced to
+arrive up to 40 ps ahead of the register mean, which eases hold into the macros and stays inside the 80 ps skew target.
+Clock wires are estimated on M5, and the tree uses LVT buffers and LVT clock gates, because an RVT tree over that
+distance comes to about 355 ps at SS against the 350 ps target. ``clk_ctl`` clocks only the control front end and its
+chain, and enters beside ``clk_core``.
