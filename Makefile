@@ -129,6 +129,7 @@ views: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP).gds $(V
 
 # picture of the routed layout for the README
 doc/images/routed.png: $(LAYOUT)/final.gds flow/routed_picture.py
+	@mkdir -p $(@D)
 	$(call stream,flow/routed_picture.py,-rd gds=$< -rd png=$@ -rd size=$(PICTURE_SIZE),$(LAYOUT)/routed_picture.log) \
 	   || { tail -5 $(LAYOUT)/routed_picture.log; exit 1; }
 	@ls -l $@

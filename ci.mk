@@ -13,4 +13,18 @@ ci-model:
 
 # lock, design description, testbench runs and mutants on the RTL
 ci-front:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/front
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front
+
+# the whole sign-off from a clean checkout: layout to GDS, hand-off views, the sign-off command and the own checks
+.PHONY: signoff own-checks
+
+own-checks: gds
+	$(MAKE) check-floorplan
+	$(MAKE) equivalence EQUIVALENCE_STAGE=final
+	$(MAKE) scan-shift SCAN_SHIFT_STAGE=final
+	$(MAKE) reset-sim
+	$(MAKE) clock-reports
+
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) own-checks

@@ -1,0 +1,18 @@
+Runs
+====
+
+One row for each run that decided something. Figures come from the flow's own reports unless the row names the
+sign-off command. Each run has a record beside this file.
+
+=====  ===============================  ================  ========  =========  ========  ==========  =====  ===========
+Run    Change                           Stage reached     WNS ps    TNS ns     Hold ps   Overflow    DRC    Cell area
+=====  ===============================  ================  ========  =========  ========  ==========  =====  ===========
+r01    first synthesis, 8 and 4 lanes   synthesis         -123      n/a        n/a       n/a         n/a    20,495 / 12,395
+r02    four lanes                       placement         -101.4    -36.4      -6.0      n/a         n/a    12,424
+r03    clock tree                       clock tree        +17.8     0          +10       n/a         n/a    n/a
+r04    shared row filters               GDS               -69.9 /   -3.7 / 0   +8.4      15          0      10,667
+                                                          +17.7
+=====  ===============================  ================  ========  =========  ========  ==========  =====  ===========
+
+In r04 the first WNS and TNS are at placement and the second after routing and the ECO. Cell area is after synthesis,
+in um2, without macros.
