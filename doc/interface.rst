@@ -41,8 +41,8 @@ Port               Dir    Width      Clock     Use
 ``ctl_ack``        out    1          ctl
 ``ctl_rdata``      out    32         ctl
 ``scan_en``        in     1                    scan shift enable, 0 in functional mode
-``scan_in``        in     ``SCAN_CHAINS``      scan chain inputs
-``scan_out``       out    ``SCAN_CHAINS``      scan chain outputs, low until the chains are stitched
+``scan_in``        in     36                   scan chain inputs (``SCAN_CHAINS``)
+``scan_out``       out    36                   scan chain outputs, low in the RTL until the chains are stitched
 =================  =====  =========  ========  ====================================================
 
 Every input is captured in a register at the edge, and every output comes from a register. The only logic between a pin

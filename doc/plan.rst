@@ -104,7 +104,7 @@ SATD
 The distortion is the sum of absolute transformed differences of the PU's 4 x 4 blocks, as in the HEVC motion estimation
 thesis, section 5.1 (equations 5.2 to 5.10). For each block the residual D = source - prediction (9-bit signed) is
 transformed with T = H D H, where H is the 4 x 4 Hadamard matrix with rows (1, 1, 1, 1), (1, 1, -1, -1),
-(1, -1, -1, 1), (1, -1, 1, -1). The block's SATD is (sum of |T| + 1) >> 1, at most 32,640. The PU's SATD is the sum over
+(1, -1, -1, 1), (1, -1, 1, -1). The block's SATD is (sum of \|T\| + 1) >> 1, at most 32,640. The PU's SATD is the sum over
 its blocks, at most 23 bits for 64 x 64. Row order in H does not change the result.
 
 Rate
@@ -319,16 +319,27 @@ and the core's acknowledge level passes back through ``fme_sync``. Address, writ
 that the synchronized level qualifies. Every crossing path and asynchronous input is bounded by ``set_max_delay`` at one
 core period.
 
-Scan chains hold at most 500 flops each, one clock domain a chain, so no lockup latches are needed. The reset
-synchronizers' flops stay off the chains.
+Scan chains hold at most 500 flops each, one clock domain a chain, so no lockup latches are needed. With the frozen RTL
+the flow swaps 14,031 flops for scan flops and stitches them by location into 36 chains: 35 on ``clk_core`` of about
+397 flops each and one of 118 flops on ``clk_ctl``. Six flops stay off the chains:
+
+=========================================================  ==============================================================
+Flops                                                      Reason
+=========================================================  ==============================================================
+``u_core_reset_sync`` and ``u_ctl_reset_sync``, two each   asynchronous set, which no ASAP7 scan flop has
+first stages of the request and acknowledge synchronizers  a chain that ended on a first stage would cross clocks untimed
+=========================================================  ==============================================================
+
+The project's scan shift simulation shifts a pattern through every chain of the final netlist at 200 MHz.
 
 Floorplan
 ---------
 
 The outline is 1.3 times as wide as tall and sized so that the cells, with scan flops, and the macros fill 53% of the
-core. The first synthesis with four lanes gave 13,650 um2 of cells after the scan swap and the macros take 12,874 um2,
-so the core is 255.2 x 196.3 um (50,094 um2) inside a 2.16 um margin, and the die is 259.5 x 200.6 um. The floorplan
-script derives every region from these numbers, so a new synthesis moves them with it.
+core. The floorplan script derives the outline and every region from the synthesized netlist, so a new synthesis moves
+them with it. The first synthesis with four lanes gave 13,650 um2 of cells after the scan swap, for a core of 255.2 x
+196.3 um. The frozen RTL gives 11,690 um2 of cells after the scan swap, and with 12,874 um2 of macros the core is
+245.7 x 189.0 um (46,437 um2) inside a 2.16 um margin, and the die is 250.0 x 193.3 um.
 
 The keep-out for the process monitor and thermal sensor is 24 x 24 um, centered at 40% of the die width and 55% of its
 height. It holds a hard placement blockage and routing obstructions on M1 to M4, so the M1 and M2 rails stop at its
@@ -354,6 +365,12 @@ Macros are placed in orientation N or FN, so that each pair's M4 pins face their
 too short for the tap step, so the floorplan script puts a tap in every channel row, which keeps every cell within
 30 um of a tap. Signals route on M1 to M7. Power uses M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9 mesh,
 and each macro's M4 supply pins are strapped from M5. M8 and M9 carry nothing else.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f252b44``. Later changes to ``rtl/`` need a reason from a report, a review or a failing
+test, and are recorded in ``runs/``.
 
 Clock tree
 ----------
