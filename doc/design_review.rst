@@ -132,20 +132,21 @@ Second review
        never recycled, and the encoder stopped.
      - high
      - A ``ctu_last`` flag in the write-back record, sent once for every CTU. Recycling waits for it.
-     - ``widths`` (partial CTUs), ``writeback`` (intra CTU)
+     - ``widths`` (partial CTUs at the right edge of a picture 200 samples wide, intra write-backs); a CTU with no
+       inter write-back at all is not yet among the bench's cases
    * - S3
      - At a row start, the row's last CTU was copied into the line while its bottom write-backs were still pending, and
        the late write-backs never reached the line.
      - high
      - At a row start the sequencer waits for ``ctu_last`` of both buffered CTUs and copies both bottom rows before the
        first predictor read.
-     - ``widths`` with late write-backs
+     - ``widths``, in which every CTU's write-backs follow its results, so row starts wait for them
    * - S4
      - The first PU of a CTU could read collocated motion of the next CTU before it was filled, and so use the previous
        CTU's motion.
      - medium
      - A filled flag for each collocated slot, and the presence check includes the next slot when C0 lies there.
-     - ``writeback`` (C0 in the next CTU with a late collocated fill)
+     - ``writeback`` (C0 in the next CTU) and ``stalls`` (random gaps on the collocated fill)
    * - S5
      - Neighbors in the previous slice were used, with their reference indices read under the new slice's distances.
      - medium
