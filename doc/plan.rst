@@ -33,7 +33,10 @@ Module                      Function
 ``fme_collocated_buffer``   collocated fill, two CTU slots, reads
 ``fme_motion_store``        above-row line, current-CTU buffers, valid bits, write-back intake, line copy
 ``fme_predictor``           neighbor and collocated reads, availability, scaling, pruning, two-entry list
-``fme_lane``                interpolation for one position, then ``fme_satd`` (``LANES`` instances)
+``fme_row_filter``          horizontal filters and row histories of one horizontal offset, shared by the
+                            lanes of that offset (three instances)
+``fme_lane_group``          second read register and source register for a group of two lanes
+``fme_lane``                vertical interpolation for one position, then ``fme_satd`` (``LANES`` instances)
 ``fme_satd``                residual, 4x4 Hadamard, absolute sum, accumulation over the PU
 integer scorer              a ninth ``fme_satd`` without filters, for the integer position
 ``fme_rate``                MVD bits against both predictors, lambda-weighted rate, predictor choice
@@ -250,10 +253,14 @@ Pipeline and cycle budget
 -------------------------
 
 Each lane processes the PU in strips four samples wide, top to bottom, with consecutive strips in alternate directions.
-The lane keeps an eight-row history of horizontally filtered values for its own strip and, with a second set of
-horizontal filters, for the next strip, so that a strip turn costs no warm-up. A reference read returns two rows of 16
-columns, which covers both strips of every lane, and during the warm-up the second filter set takes the second row of each
-read. The window origin is the same for both stages, so every position reads the same aligned tiles, and the half-stage
+Lanes of one horizontal offset share their horizontal filtering: a row filter for each of the three horizontal offsets
+of a stage keeps a nine-row history of horizontally filtered values for the current strip and, with a second set of
+horizontal filters, for the next strip, so that a strip turn costs no warm-up for PUs 16 or more samples high. The
+lanes that share a row filter differ only in vertical offset and read rows j to j + 8 of its history between them,
+which is why the history holds nine rows. A PU 8 samples high takes one extra step at its first strip and at each strip
+turn, because eight steps cannot fill nine rows. A reference read returns two rows of 16 columns, which covers both
+strips of every lane, and during the warm-up the second filter set takes the second row of each read. The integer
+scorer takes its samples from the history of the offset-0 row filter. The window origin is the same for both stages, so every position reads the same aligned tiles, and the half-stage
 winner selects only each lane's filter phases and integer step. Source samples are read once a cycle and broadcast,
 four at a time, to every lane and the integer scorer. The 256-bit read data is registered in the north channels and
 again at each group of lanes.
@@ -273,6 +280,9 @@ final cost, compare and result register                                 4
 total                                                                   172
 ======================================================================  ======
 
+The RTL takes 167 cycles for a 16 x 16 PU with eight lanes, with its last half-stage accumulation at cycle 79 and the
+first quarter-stage read at cycle 84, and 295 cycles with four lanes (the workload run of the bench).
+
 The turnaround holds the final SATD, the cost add, the compare over nine costs and the issue of the first quarter-stage
 read. That read does not depend on the winner, but it is held until the winner is known, so that the lanes' phases are
 set when its data arrives. Rates for all candidates of a stage must be ready when the stage's last accumulation is made.
@@ -283,8 +293,9 @@ rather than lengthen its turnaround.
 8 x 8 timeline: start to first read 2, warm-up 5, streaming 16, pipeline 10, turnaround 8, quarter stage 31, final 4,
 in all about 76 cycles.
 
-With ``LANES`` = 4 each stage runs two rounds, and the second round's warm-up overlaps the first round's streaming. A
-16 x 16 PU then takes at most 304 cycles.
+With ``LANES`` = 4 each stage runs two rounds. The second round runs its strips from right to left, and its first strip
+is gathered during the first round's last strip, so there is no warm-up between rounds. A 16 x 16 PU then takes at most
+304 cycles. The lanes keep their first-round SATDs for the compare.
 
 Throughput: a 3840 x 2160 picture has 32,400 16 x 16 PUs. Three passes at 60 pictures a second leave 1.188 GHz /
 5.83 M = 203 cycles a PU, against 172 and a few cycles between PUs.
@@ -312,7 +323,8 @@ shift   ``constraints/shift.sdc``  both at 5.0 ns, ``scan_en`` = 1
 Each reset enters its domain through ``fme_reset_sync``, asynchronous on assertion and synchronous on release. The logic
 behind it uses synchronous resets, because ASAP7's scan flops have no asynchronous reset. Clock gates are held open while
 their domain is in reset, so that gated registers see it. Each lane, the integer scorer, the predictor builder and the rate
-unit have their own clock gate, an ``ICGx1_ASAP7_75t_L`` behind ``fme_clock_gate`` with its test enable on ``scan_en``.
+unit have their own clock gate, and so has each row filter: an ``ICGx1_ASAP7_75t_L`` behind ``fme_clock_gate`` with its
+test enable on ``scan_en``. The clock tree step may size a gate up within the LVT cells.
 
 The control handshake crosses as levels: the front end's request register passes through ``fme_sync`` into the core,
 and the core's acknowledge level passes back through ``fme_sync``. Address, write data and read data are held in registers
