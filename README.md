@@ -20,16 +20,16 @@ Figures that rest on the SRAM views, which are typical-only, are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold at SS with OCV, hold at FF | no negative slack, both modes | see r05 | r05 |
-| SLVT share of cells | at most 32% | see r05 | r05 |
-| Clock insertion delay, `clk_core` | at most 350 ps | see r05 | r05 |
-| Skew across flops and SRAM clock pins | at most 80 ps | see r05 | r05 |
-| Hold buffers | under 10% of cell area | see r05 | r05 |
+| Setup and hold at SS with OCV, hold at FF | no negative slack, both modes | met: slack check 42 of 42 items | r05 |
+| SLVT share of cells | at most 32% | 23.0% | r05 (own report) |
+| Clock insertion delay, `clk_core` | at most 350 ps | 176.7 ps at SS, 103.4 ps at FF | r05 (own report) |
+| Skew across flops and SRAM clock pins | at most 80 ps | 65.6 ps at SS, 38.4 ps at FF | r05 (own report) |
+| Hold buffers | under 10% of cell area | 2.6% | r05 (own report) |
 | Half-to-quarter turnaround | at most 8 cycles | 5 cycles | r05 (bench) |
 | 16x16 PU cycles | 304 with four lanes (locked goal 176, the eight-lane bound) | 295 cycles | r05 (bench) |
-| Static IR drop | at most 2% per rail | see r05 | r05 |
-| Utilization at the floorplan | 53% | 53.0% | r04 |
-| Placed WNS of the trial netlist, func, SS | no worse than -42 ps | -69.9 ps | r04 |
+| Static IR drop | at most 2% per rail | **4.70% VDD, 4.15% VSS (missed)** | r05 |
+| Utilization at the floorplan | 53% | 52.9% | r04 |
+| Placed WNS of the trial netlist, func, SS | no worse than -42 ps | **-69.9 ps (missed)** | r04 |
 
 ## Closed and open
 
@@ -38,7 +38,11 @@ self-checking testbench with nine runs; mutants and coverage; constraints for bo
 GDS with scan, clock tree, routing and ECO; CI; the project's own checks (floorplan and scan, equivalence, scan shift,
 four-state reset, clock and cell figures).
 
-Open: the items of `signoff/pending`.
+Open, each in `signoff/pending` with its figure and cause: the static IR drop, the placed WNS of the trial netlist,
+hold into three motion macros at FF on the flow's extraction (sign-off's own extraction passes), and the locked 16x16
+cycle goal, which is the eight-lane bound. The rtl check of the sign-off run, which compares the final netlist with
+the RTL register by register, had not finished when this README was written; see r05. Six mutants survive and need
+directed tests (r05).
 
 ## Tools
 
