@@ -49,3 +49,8 @@ Six mutants survived the bars. Two change only the collocated buffer's unused wo
 reset, which the fill overwrites before any read. One rounds a single one of the four rate datapaths by 2/256 more, which
 the odd lambdas of the bench reach in too few PUs; one changes a half-stage predictor index bit in the rate unit; and two
 hold a lane's vertical-filter valid high in lanes 2 and 3. Each needs a directed test.
+
+The project's own checks ran on the same final database: the floorplan and scan check passed every item, all 36
+chains shifted a pattern at 200 MHz in the scan shift simulation of the final netlist, the equivalence check proved
+``final.v`` equal to the RTL in 56 s, and ``make views`` wrote the GDS, LEF, Liberty at SS and FF, netlist, SPEF and
+SDC. The four-state reset simulation passed in CI on the same commit.
