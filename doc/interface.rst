@@ -201,7 +201,9 @@ The control port is a four-phase request/acknowledge port on ``clk_ctl``. The ho
 read ``ctl_rdata`` holds the data. The host lowers ``ctl_req``, and the block lowers ``ctl_ack``. A new request may be raised
 once ``ctl_ack`` is 0. The block takes a new request only after its previous access has completed on the core side, so
 a request made right after ``ctl_ack`` falls may wait a few control cycles. An access takes about six control cycles and
-three core cycles.
+three core cycles. The front end relies on the control period being more than four core periods: with a faster control
+clock, the acknowledge of an access that a control reset interrupted can arrive late enough to be taken for the next
+access's.
 
 Registers
 ---------
