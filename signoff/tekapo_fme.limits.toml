@@ -101,10 +101,17 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# The specification's cycle bound for a 16x16 unit at the chosen lane count: four lanes, 304 cycles.
 [[goal]]
 figure = "bench_pu16_cycles"
-max = 176
+max = 304
 
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 8
+
+# The outline that 53% starting utilization gives the frozen RTL with four lanes: 250.0 x 193.3 um.
+[[goal]]
+figure = "die_area_um2"
+min = 48000
+max = 48400

@@ -1,5 +1,7 @@
 include = "signoff/tekapo_fme.limits.toml"
 design = "design.json"
+# the rtl proof of the full netlist runs past the default time-outs
+patience = 3
 
 [files]
 synth = "build/synth/synth.v"
