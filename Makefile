@@ -17,7 +17,7 @@ LIBRARY_SCRIPTS := flow/libraries.tcl flow/design.tcl flow/constraints.tcl
 MACROS := fakeram_256x64 fakeram_256x128 fakeregfile_64x64
 
 .PHONY: all synth floorplan place cts global-route route eco gds routed-reports views picture reports ci-flow check-floorplan \
-  check-floorplan-bad early clean-layout FORCE
+  check-floorplan-bad outline-bad early clean-layout FORCE
 .DELETE_ON_ERROR:
 
 all: reports
@@ -51,7 +51,7 @@ $(LAYOUT)/$(1).odb: $(STAMPS)/$(1).sha256
 	$$(call layout,flow/$(2).tcl,$(LAYOUT)/$(1).log)
 endef
 
-$(eval $(call stage,1_floorplan,floorplan,$(SYNTH)/synth.v,FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_MARGIN KEEPOUT_SIZE KEEPOUT_X KEEPOUT_Y FLOW_THREADS))
+$(eval $(call stage,1_floorplan,floorplan,$(SYNTH)/synth.v,CORE_SITES CORE_ROWS FLOORPLAN_MARGIN UTILIZATION_LIMIT KEEPOUT_SIZE KEEPOUT_X KEEPOUT_Y FLOW_THREADS))
 $(eval $(call stage,2_macros,macros,$(LAYOUT)/1_floorplan.odb,MACRO_CHANNEL MACRO_ROW_HALO NORTH_PORT_GAP SOUTH_PORT_GAP CLOCK_ENTRY_X CLOCK_GAP))
 $(eval $(call stage,3_pins,pins,$(LAYOUT)/2_macros.odb,PIN_EDGE_MARGIN EAST_PINS_FROM EAST_PINS_TO CLOCK_ENTRY_X CLOCK_PIN_SPACING))
 $(eval $(call stage,4_scan_swap,scan_swap,$(LAYOUT)/3_pins.odb,))
@@ -162,7 +162,7 @@ check-floorplan: $(LAYOUT)/9_place.odb
 early: $(LAYOUT)/9_place.odb
 	signoff run signoff/tekapo_fme.toml --early $(LAYOUT)/9_place.def
 
-ci-flow: reports check-floorplan check-floorplan-bad early
+ci-flow: reports check-floorplan check-floorplan-bad outline-bad early
 
 clean-layout:
 	rm -rf $(LAYOUT) $(REPORTS) $(STAMPS)
@@ -183,3 +183,13 @@ check-floorplan-bad: $(LAYOUT)/9_place.odb
 
 include ci.mk
 include checks.mk
+
+# the fixed outline must refuse a netlist over the utilization limit
+outline-bad: $(SYNTH)/synth.v
+	@mkdir -p $(BUILD)/mutations
+	@if FLOW_NETLIST=$(SYNTH)/synth.v FLOW_OUTPUT=$(BUILD)/mutations/outline.odb UTILIZATION_LIMIT=0.50 \
+	  $(call layout,flow/floorplan.tcl,$(BUILD)/mutations/outline.log); then \
+	  echo "outline-bad: the floorplan took a netlist over the limit"; exit 1; \
+	fi
+	@grep -h 'over the limit' $(BUILD)/mutations/outline.log
+	@echo "outline-bad: caught"

@@ -25,19 +25,21 @@ foreach instance [$block getInsts] {
   }
 }
 
-# core at the target utilization, 1.3 times as wide as tall
-set utilization $::env(FLOORPLAN_UTILIZATION)
-set aspect $::env(FLOORPLAN_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# The outline is fixed: 53% starting utilization of the frozen netlist gave 4550 sites by 700 rows. A netlist
+# that no longer fits under the utilization limit stops here rather than growing the die.
 set row_height 0.270
 set site_width 0.054
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-set sites [expr {int(ceil($rows * $row_height * $aspect / $site_width))}]
 set margin $::env(FLOORPLAN_MARGIN)
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set core_width [expr {$::env(CORE_SITES) * $site_width}]
+set core_height [expr {$::env(CORE_ROWS) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: utilization %.1f%%, limit %.1f%%" [expr {100 * $utilization}] [expr {100 * $::env(UTILIZATION_LIMIT)}]]
+if {$utilization > $::env(UTILIZATION_LIMIT)} {
+  error [format "floorplan: the netlist needs %.1f%% of the fixed core, over the limit of %.1f%%" \
+    [expr {100 * $utilization}] [expr {100 * $::env(UTILIZATION_LIMIT)}]]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

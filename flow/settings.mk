@@ -7,9 +7,11 @@ export SIGNAL_LAYERS := M2-M7
 export CLOCK_LAYERS := M4-M7
 
 # floorplan
-export FLOORPLAN_UTILIZATION := 0.53
-export FLOORPLAN_ASPECT := 1.3
+# fixed outline, 250.02 x 193.32 um: 53% starting utilization of the frozen netlist, 1.3 times as wide as tall
+export CORE_SITES := 4550
+export CORE_ROWS := 700
 export FLOORPLAN_MARGIN := 2.16
+export UTILIZATION_LIMIT := 0.56
 export KEEPOUT_SIZE := 24
 export KEEPOUT_X := 0.40
 export KEEPOUT_Y := 0.55
