@@ -35,6 +35,11 @@ module tekapo_fme_tb;
   localparam logic [7:0] ITEM_CORE_RESET = 8'h0A;
   localparam logic [7:0] ITEM_END_OF_PHASE = 8'h0B;
   localparam logic [7:0] ITEM_FIGURES = 8'h0C;
+  localparam logic [7:0] ITEM_TURNAROUND = 8'h0D;
+
+  // figure item payload
+  localparam int FIGURE_PU16 = 0;
+  localparam int FIGURE_TURNAROUND = 1;
 
   // fill streams
   localparam int SOURCE = 0;
@@ -184,6 +189,9 @@ module tekapo_fme_tb;
   bit identity_request;
   bit reset_due;
   bit finished;
+
+  // largest turnaround by PU size, width in bits 15:8 of the key and height in bits 7:0
+  int turnaround_by_size [int];
 
   assign src_valid = stream_valid[SOURCE];
   assign src_data = stream_data[SOURCE];
@@ -736,14 +744,37 @@ module tekapo_fme_tb;
     end
   endtask
 
-  task automatic figures();
-    logic [31:0] turnaround;
+  task automatic figures(input logic [63:0] flags);
     logic [31:0] pu_cycles;
+    int worst;
+    if (flags[FIGURE_PU16]) begin
+      control_access(1'b0, ADDRESS_PU_CYCLES_MAX, 32'b0, 1'b0, 1'b0, 0, pu_cycles);
+      if ($isunknown(pu_cycles)) fail("unknown value in PU_CYCLES_MAX");
+      $display("FIGURE pu16_cycles %0d", pu_cycles);
+    end
+    if (flags[FIGURE_TURNAROUND]) begin
+      if (turnaround_by_size.num() == 0) fail("no turnaround was read");
+      worst = 0;
+      foreach (turnaround_by_size[size]) begin
+        $display("FIGURE turnaround_%0dx%0d_cycles %0d", size >> 8, size & 8'hFF, turnaround_by_size[size]);
+        if (turnaround_by_size[size] > worst) worst = turnaround_by_size[size];
+      end
+      $display("FIGURE turnaround_cycles %0d", worst);
+    end
+  endtask
+
+  // the register is cleared by the read, so each read after one PU's result gives that PU's turnaround
+  task automatic turnaround_item(input logic [63:0] payload);
+    logic [31:0] turnaround;
+    int size;
+    wait_for_results(longint'(payload[15:0]));
     control_access(1'b0, ADDRESS_TURNAROUND_MAX, 32'b0, 1'b0, 1'b0, 0, turnaround);
-    control_access(1'b0, ADDRESS_PU_CYCLES_MAX, 32'b0, 1'b0, 1'b0, 0, pu_cycles);
-    if ($isunknown({turnaround, pu_cycles})) fail("unknown value in a performance register");
-    $display("FIGURE turnaround_cycles %0d", turnaround);
-    $display("FIGURE pu16_cycles %0d", pu_cycles);
+    if ($isunknown(turnaround)) fail("unknown value in TURNAROUND_MAX");
+    size = int'({payload[23:16], payload[31:24]});
+    if (!turnaround_by_size.exists(size) || turnaround_by_size[size] < int'(turnaround)) begin
+      turnaround_by_size[size] = int'(turnaround);
+    end
+    if (verbose) $display("turnaround: %0dx%0d PU, %0d cycles", payload[23:16], payload[31:24], turnaround);
   endtask
 
   // core reset with the stream partners, then phase 1 from its first cycle
@@ -877,7 +908,8 @@ module tekapo_fme_tb;
           item_index = -1;
         end
         ITEM_END_OF_PHASE: end_of_phase();
-        ITEM_FIGURES: figures();
+        ITEM_FIGURES: figures(payload);
+        ITEM_TURNAROUND: turnaround_item(payload);
         default: fail($sformatf("item %0d of phase %0d has unknown kind %02h", item_index, phase, item_kind));
       endcase
       if (item_kind != ITEM_CORE_RESET) first_after_reset = 1'b0;
