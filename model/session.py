@@ -1,7 +1,7 @@
 import random
 from dataclasses import dataclass
 
-from arithmetic import clip
+from arithmetic import Interpolator, clip
 from fme_model import (
     ADDRESS_STATUS, BANK_BASES, COL_DISTANCE_L0, DISTANCE_L0, LAMBDA, PICTURE_WIDTH, QP, RATE_MVD, RATE_MVP,
     SLICE_START, TekapoFme,
@@ -22,6 +22,11 @@ CONTROL_RESET = 0x09
 CORE_RESET = 0x0A
 END_PHASE = 0x0B
 FIGURE = 0x0C
+TURNAROUND = 0x0D
+
+# figure item payload
+FIGURE_PU16 = 1
+FIGURE_TURNAROUND = 2
 
 
 def pack_bytes(values):
@@ -164,8 +169,16 @@ class Session:
             self.wait_all()
         self.item(END_PHASE, 0, "end of phase")
 
-    def figure(self):
-        self.item(FIGURE, 0, "print turnaround and 16x16 PU cycles")
+    def figure(self, flags):
+        names = [name for bit, name in ((FIGURE_PU16, "16x16 PU cycles"), (FIGURE_TURNAROUND, "turnaround by size"))
+                 if flags & bit]
+        self.item(FIGURE, flags, f"print {' and '.join(names)}")
+
+    def turnaround(self, pu):
+        # the register is cleared by each read, so this reads the turnaround of the one PU
+        count = len(self.model.records)
+        self.item(TURNAROUND, count | (pu.width << 16) | (pu.height << 24), f"turnaround of pu {count - 1}")
+        self.model.wait_results(count)
 
 
 class Frame:
@@ -180,6 +193,13 @@ class Frame:
 
     def true_motion(self, x, y):
         return self.motion[(x >> 4, y >> 4)]
+
+    def match(self, pu, offset):
+        # the PU's source becomes its prediction at one offset, whose SATD is then 0
+        window = self.reference.window(pu.x + pu.mv_x - 4, pu.y + pu.mv_y - 4, pu.width + 8, pu.height + 8)
+        prediction = Interpolator(window, pu.width, pu.height).predict(*offset)
+        for row, samples in enumerate(prediction):
+            self.source.rows[pu.y + row][pu.x:pu.x + pu.width] = samples
 
 
 @dataclass
@@ -205,7 +225,8 @@ class Entry:
 
 
 class Coder:
-    def __init__(self, session, policy="late", intra=0.1, bi=0.15, other_ref=0.1):
+    def __init__(self, session, policy="late", intra=0.1, bi=0.15, other_ref=0.1, skipped_intra=0.35,
+                 turnaround=False):
         self.session = session
         self.model = session.model
         self.rng = session.rng
@@ -213,6 +234,10 @@ class Coder:
         self.intra = intra
         self.bi = bi
         self.other_ref = other_ref
+        self.skipped_intra = skipped_intra
+        self.turnaround = turnaround
+        self.all_intra = set()
+        self.marker_only = set()
         self.queue = []
         self.started = {}
 
@@ -231,9 +256,10 @@ class Coder:
             tag=len(self.model.records) & 0xFF,
         )
 
-    def search(self, planned, frame, bank, list_=None, ref=None, writeback_next=False, settle=True):
+    def search(self, planned, frame, bank, list_=None, ref=None, writeback_next=False, settle=True, record=None):
         # settle: write back before the record (prompt) or right after it (late)
-        record = self.make_record(planned, frame, bank, list_, ref)
+        if record is None:
+            record = self.make_record(planned, frame, bank, list_, ref)
         if settle and self.policy == "prompt" and self.model.records:
             self.session.wait(len(self.model.records))
             self.flush()
@@ -242,6 +268,8 @@ class Coder:
         if settle and self.policy == "late" and not writeback_next:
             self.flush()
         self.queue.append(Entry(planned, frame, index))
+        if self.turnaround and not writeback_next:
+            self.session.turnaround(record)
         return index
 
     def skip(self, planned, frame):
@@ -283,6 +311,8 @@ class Coder:
     def words_for(self, entry):
         rng = self.rng
         words = [EMPTY, EMPTY]
+        if entry.planned.ctu in self.all_intra:
+            return words
         if entry.index is not None:
             result = self.model.results[entry.index]
             record = self.model.records[entry.index]
@@ -302,7 +332,7 @@ class Coder:
                 ref = record.ref
             words[chosen] = MotionWord(vector[0], vector[1], ref, 1)
             return words
-        if rng.random() < 0.35:
+        if rng.random() < self.skipped_intra:
             return words
         qx, qy = entry.frame.true_motion(entry.planned.x, entry.planned.y)
         uses = rng.choice(((1, 0), (0, 1), (1, 1)))
@@ -315,6 +345,13 @@ class Coder:
 
     def decide(self, entry):
         planned = entry.planned
+        if planned.ctu in self.marker_only:
+            # an all-intra CTU sends only its last record, an 8 x 8 block without inter motion
+            if not planned.last:
+                return []
+            ctu_x, ctu_y = planned.ctu
+            return [WriteBack(x8=8 * ctu_x, y8=8 * ctu_y, width=8, height=8, list_=1, ref=0, inter=0, mv_x=0, mv_y=0,
+                              ctu_last=1)]
         words = entry.words if entry.words is not None else self.words_for(entry)
         return [
             WriteBack(

@@ -1,10 +1,18 @@
+from collections import Counter
+from dataclasses import replace
+
+from arithmetic import HALF_OFFSETS, QUARTER_STEPS, component_bits
+from fills import decode_window
 from fme_model import (
     ADDRESS_BANK_SELECT, ADDRESS_ID, ADDRESS_LANES, ADDRESS_RESULT_COUNT, ADDRESS_STATUS, BANK_BASES, LAMBDA, QP,
+    Bank, refine,
 )
 from motion import EMPTY
+from pictures import window_fill
 from records import MotionWord, PuRecord, WriteBack
 from session import (
-    Coder, Frame, PlannedPu, Session, bank_registers, choose_searched, quadtree, z_order_grid,
+    FIGURE_PU16, FIGURE_TURNAROUND, Coder, Frame, PlannedPu, Session, bank_registers, choose_searched, quadtree,
+    z_order_grid,
 )
 
 
@@ -21,8 +29,8 @@ def closing_checks(session):
     session.control_read(ADDRESS_STATUS)
 
 
-def random_plan(session, ctu, frame, fraction, largest_area, first=False):
-    plan = quadtree(session.rng, ctu, frame.width, frame.height, split=(0.6, 0.45, 0.3))
+def random_plan(session, ctu, frame, fraction, largest_area, first=False, split=(0.6, 0.45, 0.3)):
+    plan = quadtree(session.rng, ctu, frame.width, frame.height, split=split)
     return choose_searched(session.rng, plan, fraction, largest_area, first)
 
 
@@ -30,45 +38,42 @@ def random_plan(session, ctu, frame, fraction, largest_area, first=False):
 def workload(lanes):
     session = Session("workload", 101, lanes)
     opening_checks(session)
-    frame = Frame(256, 128, session.rng)
-    session.write_bank(0, bank_registers(256, lambda_=120, qp=30))
+    frame = Frame(192, 64, session.rng)
+    session.write_bank(0, bank_registers(192, lambda_=120, qp=30))
     session.start_picture(frame)
     coder = Coder(session, "late")
     for ctu in frame.ctus:
         coder.code_ctu(frame, z_order_grid(ctu, 16), 0)
     coder.finish()
     closing_checks(session)
-    session.figure()
+    session.figure(FIGURE_PU16)
     session.end_phase()
     return session
 
 
+# every width and every height from 8 to 64 at least once, the squares 8, 16 and 64, and 8 x 16 and 16 x 8
 SIZE_PLANS = (
     ((0, 0, 64, 64),),
-    ((0, 0, 56, 64), (56, 0, 8, 64)),
-    ((0, 0, 64, 56), (0, 56, 64, 8)),
-    ((0, 0, 48, 40), (48, 0, 16, 40), (0, 40, 48, 24), (48, 40, 16, 24)),
-    ((0, 0, 40, 32), (40, 0, 24, 32), (0, 32, 32, 32), (32, 32, 32, 32)),
-    ((0, 0, 8, 8), (8, 0, 8, 8), (0, 8, 16, 8), (16, 0, 16, 16), (0, 16, 8, 16), (8, 16, 8, 16),
-     (16, 16, 16, 16), (32, 0, 32, 32), (0, 32, 24, 24), (24, 32, 40, 24), (0, 56, 64, 8)),
-    ((0, 0, 16, 48), (16, 0, 48, 48), (0, 48, 64, 16)),
-    ((0, 0, 32, 32), (32, 0, 32, 32), (0, 32, 32, 32), (32, 32, 32, 32)),
+    ((0, 0, 64, 8), (0, 8, 8, 56), (8, 8, 16, 56), (24, 8, 40, 32)),
+    ((0, 0, 56, 16), (56, 0, 8, 16), (0, 16, 24, 48), (24, 16, 32, 40), (56, 16, 8, 8), (24, 56, 32, 8)),
+    ((0, 0, 48, 24), (48, 0, 16, 16), (48, 16, 16, 8)),
 )
 
 
-# every width and height from 8 to 64, square and rectangular
+# every size, with the turnaround of each PU read on its own
 def sizes(lanes):
     session = Session("sizes", 202, lanes)
     opening_checks(session)
-    frame = Frame(256, 128, session.rng)
-    session.write_bank(0, bank_registers(256, lambda_=203, qp=32, rate_mvd=(11, 27, 13, 31), rate_mvp=(12, 21)))
+    frame = Frame(128, 128, session.rng)
+    session.write_bank(0, bank_registers(128, lambda_=203, qp=32, rate_mvd=(11, 27, 13, 31), rate_mvp=(12, 21)))
     session.start_picture(frame)
-    coder = Coder(session, "late")
+    coder = Coder(session, "late", turnaround=True)
     for ctu, shapes in zip(frame.ctus, SIZE_PLANS):
         plan = [PlannedPu(64 * ctu[0] + x, 64 * ctu[1] + y, w, h) for x, y, w, h in shapes]
         coder.code_ctu(frame, plan, 0)
     coder.finish()
     closing_checks(session)
+    session.figure(FIGURE_TURNAROUND)
     session.end_phase()
     return session
 
@@ -77,12 +82,12 @@ def sizes(lanes):
 def stalls(lanes):
     session = Session("stalls", 303, lanes, stall_free=False, stalls=7)
     opening_checks(session)
-    frame = Frame(192, 128, session.rng)
-    session.write_bank(0, bank_registers(192, lambda_=91, qp=28))
+    frame = Frame(128, 128, session.rng)
+    session.write_bank(0, bank_registers(128, lambda_=91, qp=28))
     session.start_picture(frame)
     coder = Coder(session, "late")
     for ctu in frame.ctus:
-        coder.code_ctu(frame, random_plan(session, ctu, frame, 0.3, 1024, first=True), 0)
+        coder.code_ctu(frame, random_plan(session, ctu, frame, 0.5, 256, first=True), 0)
     coder.finish()
     closing_checks(session)
     session.end_phase()
@@ -113,7 +118,7 @@ def core_reset(lanes):
         session.write_bank(0, bank_registers(128, lambda_=71, qp=24, rate_mvd=(9, 18, 13, 22)))
 
     for position, ctu in enumerate(frame.ctus):
-        plan = random_plan(session, ctu, frame, 0.5, 1024, first=True)
+        plan = random_plan(session, ctu, frame, 0.3, 256, first=True, split=(1.0, 0.6, 0.4))
         if position == 0:
             coder.code_ctu(frame, plan, lambda index: 1 if index == 0 else 0, {1: configure} if len(plan) > 1 else None)
             if len(plan) == 1:
@@ -183,7 +188,7 @@ def slice_change(lanes):
             plan = [PlannedPu(128, 0, 64, 32), PlannedPu(128, 32, 32, 32), PlannedPu(160, 32, 32, 32, searched=False)]
             coder.code_ctu(frame, plan, 1, {1: in_use_checks})
         else:
-            coder.code_ctu(frame, random_plan(session, ctu, frame, 0.3, 1024, first=True), slices[ctu])
+            coder.code_ctu(frame, random_plan(session, ctu, frame, 0.3, 256, first=True), slices[ctu])
     coder.finish()
     closing_checks(session)
     session.control_read(BANK_BASES[0] + LAMBDA)
@@ -203,7 +208,7 @@ def widths(lanes):
         frame = Frame(width, height, session.rng)
         session.start_picture(frame)
         for position, ctu in enumerate(frame.ctus):
-            plan = random_plan(session, ctu, frame, 0.25, 1024, first=position == 0)
+            plan = random_plan(session, ctu, frame, 0.15, 256, first=position == 0, split=(1.0, 0.6, 0.4))
             coder.code_ctu(frame, plan, bank)
             if number == 1 and position == 0:
                 session.write_bank(0, bank_registers(200, lambda_=170, qp=33, rate_mvd=(14, 22, 10, 26)))
@@ -225,7 +230,7 @@ def writeback(lanes):
     coder = Coder(session, "prompt")
     model = session.model
 
-    coder.code_ctu(frame, random_plan(session, (0, 0), frame, 0.35, 1024), 0)
+    coder.code_ctu(frame, random_plan(session, (0, 0), frame, 0.35, 256), 0)
 
     # write-back one cycle before the record of its right neighbor: visible
     first = PlannedPu(64, 0, 16, 16)
@@ -263,18 +268,133 @@ def writeback(lanes):
         session.clear_status(4)
         session.control_read(ADDRESS_STATUS)
 
-    plan = random_plan(session, (2, 0), frame, 0.35, 1024, first=True)
+    plan = random_plan(session, (2, 0), frame, 0.35, 256, first=True)
     coder.code_ctu(frame, plan, 0, {1: dropped} if len(plan) > 1 else None)
-    coder.code_ctu(frame, random_plan(session, (0, 1), frame, 0.35, 1024), 0)
+    coder.code_ctu(frame, random_plan(session, (0, 1), frame, 0.35, 256), 0)
 
     # slice start at CTU (1, 1): no spatial neighbor, temporal C0 in the next CTU
     coder.code_ctu(frame, [PlannedPu(64, 64, 64, 32), PlannedPu(64, 96, 64, 32)], 1)
-    coder.code_ctu(frame, random_plan(session, (2, 1), frame, 0.35, 1024), 1)
+    coder.code_ctu(frame, random_plan(session, (2, 1), frame, 0.35, 256), 1)
     coder.finish()
     closing_checks(session)
     session.end_phase()
     if model.stats["temporal C0 next CTU"] == 0:
         raise RuntimeError("the writeback test lost its C0 case")
+    return session
+
+
+# an all-intra CTU at a row start, and a CTU mid-row whose only write-back is its ctu_last record
+def empty_ctu(lanes):
+    session = Session("empty_ctu", 1010, lanes)
+    opening_checks(session)
+    frame = Frame(192, 128, session.rng)
+    session.write_bank(0, bank_registers(192, lambda_=117, qp=29))
+    session.start_picture(frame)
+    coder = Coder(session, "late")
+    coder.marker_only.add((1, 0))
+    coder.all_intra.add((0, 1))
+    for ctu in frame.ctus:
+        plan = quadtree(session.rng, ctu, frame.width, frame.height, split=(1.0, 0.7, 0.4))
+        coder.code_ctu(frame, choose_searched(session.rng, plan, 0.15, 256, first=True), 0)
+    coder.finish()
+    closing_checks(session)
+    session.end_phase()
+    return session
+
+
+# Both predictors are zero vectors in the rate run, so the flag costs alone choose the index, 0 in bank 0 and 1 in
+# bank 1. The costs make lambda times the bits leave 127 modulo 256 when the two Exp-Golomb lengths add up to 16.
+RATE_BANKS = (
+    dict(lambda_=101, qp=26, rate_mvd=(9, 40, 30, 74), rate_mvp=(15, 63)),
+    dict(lambda_=77, qp=37, rate_mvd=(13, 35, 27, 64), rate_mvp=(61, 21)),
+)
+RATE_REMAINDER = 127
+RATE_VECTOR_RANGE = 12
+
+
+def winner_name(stage, lane):
+    return "integer" if stage == "integer" else f"{stage} lane {lane}"
+
+
+# the PU's source becomes its prediction at the offset, so that the offset wins with SATD 0
+def rate_trial(frame, pu, bank, offset):
+    frame.match(pu, offset)
+    window = decode_window(window_fill(frame.reference, pu), pu.width, pu.height)
+    left, top = pu.x & ~63, pu.y & ~63
+    source = [row[left:left + 64] for row in frame.source.rows[top:top + 64]]
+    stats = Counter()
+    result = refine(pu, bank, window, source, [(0, 0), (0, 0)], stats)
+    winner = next(key[len("winner "):] for key in stats if key.startswith("winner "))
+    return result, winner
+
+
+def rate_case(session, frame, planned, bank_number, stage, lane):
+    rng = session.rng
+    bank = Bank(bank_registers(frame.width, **RATE_BANKS[bank_number]))
+    index = bank_number
+    if stage == "integer":
+        offsets = [(0, 0)]
+    elif stage == "half":
+        offsets = [HALF_OFFSETS[lane]]
+    else:
+        step = QUARTER_STEPS[lane]
+        offsets = [(half[0] + step[0], half[1] + step[1]) for half in ((0, 0),) + HALF_OFFSETS]
+    choices = []
+    span = range(-RATE_VECTOR_RANGE, RATE_VECTOR_RANGE + 1)
+    for offset in offsets:
+        for mv_x in span:
+            for mv_y in span:
+                vector = (4 * mv_x + offset[0], 4 * mv_y + offset[1])
+                bits = (component_bits(vector[0], bank.greater0, bank.greater1)
+                        + component_bits(vector[1], bank.greater0, bank.greater1) + bank.predictor_flag[index])
+                if (bank.lambda_ * bits) % 256 == RATE_REMAINDER:
+                    choices.append((offset, mv_x, mv_y))
+    rng.shuffle(choices)
+    for offset, mv_x, mv_y in choices[:200]:
+        pu = PuRecord(x8=planned.x // 8, y8=planned.y // 8, width=planned.width, height=planned.height,
+                      list_=rng.randint(0, 1), ref=rng.randint(0, 3), bank=bank_number, mv_x=mv_x, mv_y=mv_y, tag=0)
+        result, winner = rate_trial(frame, pu, bank, offset)
+        vector = (4 * mv_x + offset[0], 4 * mv_y + offset[1])
+        if winner == winner_name(stage, lane) and (result.mv_x, result.mv_y) == vector and result.mvp_index == index:
+            return pu
+    raise RuntimeError(f"no vector found for {winner_name(stage, lane)} with index {index}")
+
+
+# Every candidate position wins once with each predictor index, and lambda times the winner's bits leaves 127
+# modulo 256, the largest remainder that rounds down. Neighbors are intra and there is no collocated motion.
+def rate(lanes):
+    session = Session("rate", 909, lanes)
+    opening_checks(session)
+    frame = Frame(128, 64, session.rng)
+    frame.collocated = {key: (EMPTY, EMPTY) for key in frame.collocated}
+    rng = session.rng
+
+    wanted = [("integer", 0)] + [(stage, lane) for stage in ("half", "quarter") for lane in range(8)]
+    cases = [(bank, stage, lane) for bank in range(2) for stage, lane in wanted]
+    rng.shuffle(cases)
+    slots = [planned for ctu in frame.ctus for planned in z_order_grid(ctu, 8)]
+    chosen = sorted(rng.sample(range(len(slots)), len(cases)))
+    plan = []
+    for slot, (bank, stage, lane) in zip(chosen, cases):
+        planned = slots[slot]
+        pu = rate_case(session, frame, planned, bank, stage, lane)
+        plan.append((planned, pu))
+
+    for number, registers in enumerate(RATE_BANKS):
+        session.write_bank(number, bank_registers(frame.width, **registers))
+    session.start_picture(frame)
+    coder = Coder(session, "late", intra=1.0)
+    for ctu in frame.ctus:
+        inside = [(planned, pu) for planned, pu in plan if planned.ctu == ctu]
+        inside[-1][0].last = True
+        for planned, pu in inside:
+            pu = replace(pu, tag=len(session.model.records) & 0xFF)
+            coder.search(planned, frame, pu.bank, record=pu)
+    coder.finish()
+    closing_checks(session)
+    session.end_phase()
+    if session.model.stats["zero"] != 2 * len(plan):
+        raise RuntimeError("the rate test needs zero predictors in every PU")
     return session
 
 
@@ -287,4 +407,6 @@ TESTS = {
     "slice": slice_change,
     "widths": widths,
     "writeback": writeback,
+    "empty_ctu": empty_ctu,
+    "rate": rate,
 }

@@ -8,13 +8,13 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from arithmetic import (  # noqa: E402
     COEFFICIENTS, HADAMARD, Interpolator, block_satd, candidate_rate, clip_sample, component_bits,
-    exp_golomb_length, scale_component, scale_vector, split_offset,
+    exp_golomb_length, satd, scale_component, scale_vector, split_offset,
 )
 from fme_model import Bank, TekapoFme, refine  # noqa: E402
 from fills import decode_window, encode_window  # noqa: E402
 from motion import EMPTY, Collocated, NeighborView, predictor_list  # noqa: E402
 from records import MotionWord, PuRecord, Result, WriteBack  # noqa: E402
-from session import bank_registers  # noqa: E402
+from session import Frame, bank_registers  # noqa: E402
 
 
 def ramp_window(width, height, step_x, step_y, base=16):
@@ -274,6 +274,18 @@ class Compare(unittest.TestCase):
         source = [[window[4 + j][4 + i] + 4 for i in range(8)] for j in range(8)]
         result = self.run_pu(window, source)
         self.assertEqual((result.mv_x, result.mv_y, result.cost), (22, -14, 0))
+
+
+class MatchedSource(unittest.TestCase):
+    def test_matched_offset_scores_zero(self):
+        frame = Frame(64, 64, random.Random(5))
+        pu = PuRecord(1, 2, 16, 8, 0, 0, 0, 3, -2, 0)
+        frame.match(pu, (1, -2))
+        window = frame.reference.window(pu.x + pu.mv_x - 4, pu.y + pu.mv_y - 4, 24, 16)
+        interpolator = Interpolator(window, 16, 8)
+        source = [row[8:24] for row in frame.source.rows[16:24]]
+        self.assertEqual(satd(source, interpolator.predict(1, -2), 16, 8), 0)
+        self.assertGreater(satd(source, interpolator.predict(2, -2), 16, 8), 0)
 
 
 class Banks(unittest.TestCase):
