@@ -78,7 +78,9 @@
       "+test=ctl_reset",
       "+test=slice",
       "+test=widths",
-      "+test=writeback"
+      "+test=writeback",
+      "+test=empty_ctu",
+      "+test=rate"
     ]
   },
   "spec": "doc/plan.rst",
