@@ -23,7 +23,8 @@ First review
      - high
      - Predictor list due within 20 cycles of the start, half-stage rates within 30. The sequencer delays a PU's half
        stage rather than lengthen its turnaround. The line copy is off the predictor path.
-     - ``sizes`` with the RTL turnaround assertion, and ``TURNAROUND_MAX`` over every size
+     - ``sizes`` with the RTL turnaround assertion, reading ``TURNAROUND_MAX`` after every PU and printing the
+       turnaround of each size and the largest
    * - R2
      - Macro channels of 8 um leave rows that the tap step leaves empty, so channel registers lie over 30 um from a tap,
        and the north edge had no room for the fill registers.
@@ -132,8 +133,9 @@ Second review
        never recycled, and the encoder stopped.
      - high
      - A ``ctu_last`` flag in the write-back record, sent once for every CTU. Recycling waits for it.
-     - ``widths`` (partial CTUs at the right edge of a picture 200 samples wide, intra write-backs); a CTU with no
-       inter write-back at all is not yet among the bench's cases
+     - ``widths`` (partial CTUs at the right edge of a picture 200 samples wide, intra write-backs), and
+       ``empty_ctu`` (an all-intra CTU at a row start, and a CTU mid-row whose only write-back is its ``ctu_last``
+       record)
    * - S3
      - At a row start, the row's last CTU was copied into the line while its bottom write-backs were still pending, and
        the late write-backs never reached the line.
