@@ -3,7 +3,7 @@ import os
 import klayout.db as db
 import klayout.lay as lay
 
-# $gds, $png and $size (width in pixels) come from the command line (-rd)
+# $gds, $png, $size (width in pixels) and $lefs (the macros' LEFs) come from the command line (-rd)
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -14,7 +14,23 @@ view.set_config("text-visible", "false")
 layout = db.Layout(True)
 layout.read(gds)
 top = layout.top_cell()
+
+# Macros are empty cells in the GDS, so their outlines come from their LEF sizes.
+sizes = {}
+for path in lefs.split():
+    name = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            name = words[1]
+        elif name and len(words) >= 4 and words[0] == "SIZE":
+            sizes[name] = db.DBox(0, 0, float(words[1]), float(words[3]))
+            name = None
+outlines = [inst.dcplx_trans * sizes[inst.cell.name] for inst in top.each_inst() if inst.cell.name in sizes]
 top.clear_insts()
+outline_layer = layout.layer(1000, 0)
+for box in outlines:
+    top.shapes(outline_layer).insert(box)
 supplies = {"VDD", "VSS"}
 for index in layout.layer_indexes():
     shapes = top.shapes(index)
@@ -34,6 +50,12 @@ for layer, color in wires:
     node.dither_pattern = 0
     node.width = 0
     view.insert_layer(view.end_layers(), node)
+node = lay.LayerPropertiesNode()
+node.source = "1000/0@1"
+node.frame_color = 0x000000
+node.dither_pattern = 1
+node.width = 2
+view.insert_layer(view.end_layers(), node)
 view.min_hier_levels = 0
 view.max_hier_levels = 1
 
