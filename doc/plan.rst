@@ -378,6 +378,43 @@ too short for the tap step, so the floorplan script puts a tap in every channel 
 30 um of a tap. Signals route on M1 to M7. Power uses M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9 mesh,
 and each macro's M4 supply pins are strapped from M5. M8 and M9 carry nothing else.
 
+Spare cells
+-----------
+
+Spare gates for metal-only ECOs are added after global placement and the scan stitch, before detailed placement. The
+core is cut into a grid of square tiles, and every tile that holds rows gets one cluster, on the row place nearest the
+tile's centre, so that the macro channels get clusters too. The tile size follows from a target of 1% of the cell area,
+read from the placed design. With the frozen RTL that gives 136 clusters on a 14 x 11 grid, at a pitch of 17.6 um
+across and 17.2 um up, for 122.9 um2 against 11,777 um2 of cells (1.04%). Every row lies within 12.3 um of a cluster.
+
+==========================  =====  ===================================================================================
+Cell                        Count  Use
+==========================  =====  ===================================================================================
+``TIELOx1_ASAP7_75t_R``     1      holds every input of the cluster low
+``NAND2x1_ASAP7_75t_R``     1
+``NOR2x1_ASAP7_75t_R``      1
+``INVx2_ASAP7_75t_R``       2
+``BUFx2_ASAP7_75t_R``       2
+``AO22x1_ASAP7_75t_R``      1      two-input multiplexer, the select on one AND and its inverse from a spare inverter on
+                                   the other, because the kit has no MUX2 cell
+``DFFHQNx1_ASAP7_75t_R``    1      D tied low, clocked by ``clk_core``, on no scan chain
+==========================  =====  ===================================================================================
+
+A cluster's cells are named ``spare_<row>_<column>_<kind>``, with the tile's row and column counted from the south-west
+corner and the kinds ``tie``, ``nand``, ``nor``, ``inverter_0``, ``inverter_1``, ``buffer_0``, ``buffer_1``, ``mux``
+and ``flop``. Its tie net is ``spare_<row>_<column>_low``, so a frozen run can name every spare cell and net as
+``spare_*``. The gates, the tie cell and the tie net are dont_touch, so that repair neither removes, resizes nor buffers
+them. The flop is left free, because the clock tree builder stops on a dont_touch sink. It hangs on the tree as an
+ordinary sink, so an ECO that uses it needs no clock wiring. All 136 clusters are complete after global routing.
+
+The spare cells drive nothing, so the equivalence check and sign-off's structure and equiv checks pass with them in
+place. The floorplan check holds every cluster complete, tied low and dont_touch as above, the clusters to at least
+0.9% of the cell area and every row to within 15 um of a cluster.
+
+.. figure:: images/floorplan.png
+
+   The placed floorplan, with the cells coloured by unit. The spare clusters are the short black bars.
+
 RTL freeze
 ----------
 

@@ -313,6 +313,79 @@ foreach instance [$block getInsts] {
 set text "$scanned of $scan_flops scan flops on $chains chains"
 if {$stage eq "placed" && ($chains == 0 || $scanned != $scan_flops)} { fail $text } else { pass $text }
 
+# spare clusters: complete, tied low, kept, about 1% of the cell area, and near every row
+set spare_kinds {tie nand nor inverter_0 inverter_1 buffer_0 buffer_1 mux flop}
+set spare_share 0.009
+set spare_reach 15.0
+set clusters {}
+set spare_area 0.0
+set cell_area 0.0
+foreach instance [$block getInsts] {
+  set master [$instance getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^spare_(\d+)_(\d+)_(.+)$} [$instance getName] -> line column kind]} {
+    dict set clusters ${line}_$column $kind $instance
+    set spare_area [expr {$spare_area + $area}]
+  }
+}
+set broken {}
+set centers {}
+dict for {cluster members} $clusters {
+  foreach kind $spare_kinds {
+    if {![dict exists $members $kind]} { lappend broken "spare_${cluster} lacks its $kind" }
+  }
+  set xs {}
+  set ys {}
+  dict for {kind instance} $members {
+    lassign [$instance getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    if {($kind eq "flop") == [$instance isDoNotTouch]} { lappend broken "[$instance getName] has the wrong dont_touch" }
+    foreach iterm [$instance getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK} || ![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net eq "NULL"} {
+        lappend broken "[$instance getName]/$pin is open"
+      } elseif {$kind eq "flop" && $pin eq "CLK"} {
+        if {[clock_root $iterm] ne "clk_core"} { lappend broken "[$instance getName] is not clocked by clk_core" }
+      } elseif {[$net getName] ne "spare_${cluster}_low"} {
+        lappend broken "[$instance getName]/$pin is not tied low"
+      }
+    }
+  }
+  lappend centers [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+if {$stage eq "placed"} {
+  set text [format "%d spare clusters, %.1f um2, %.2f%% of %.0f um2 of cells (at least %.1f%%)" [dict size $clusters] \
+    $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area [expr {100 * $spare_share}]]
+  if {$spare_area < $spare_share * $cell_area} { fail $text } else { pass $text }
+  set text "[llength $broken] faults in the spare clusters"
+  if {[llength $broken]} { fail "$text, such as [lrange $broken 0 2]" } else { pass $text }
+
+  # distance from the middle of every 5 um of row to the nearest cluster
+  set farthest 0.0
+  set step [dbu 5.0]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+      set nearest -1
+      foreach center $centers {
+        lassign $center cx cy
+        set distance [expr {hypot($cx - $x, $cy - [$box yMin])}]
+        if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+      }
+      if {$nearest < 0} { set nearest inf }
+      set farthest [expr {max($farthest, $nearest)}]
+    }
+  }
+  set text [format "every row within %.1f um of a spare cluster (at most %.0f um)" [microns $farthest] $spare_reach]
+  if {[microns $farthest] > $spare_reach} { fail $text } else { pass $text }
+}
+
 # routing layers: nothing of a signal net above M7
 set high 0
 foreach net [$block getNets] {

@@ -42,6 +42,21 @@ switch $::env(MUTATION) {
       }
     }
   }
+  spare_clusters {
+    set nets [lsearch -all -inline -glob [lmap net [$block getNets] { $net getName }] spare_*]
+    foreach name $nets {
+      [$block findNet $name] setDoNotTouch 0
+    }
+    foreach instance [$block getInsts] {
+      if {[string match spare_* [$instance getName]]} {
+        $instance setDoNotTouch 0
+        odb::dbInst_destroy $instance
+      }
+    }
+    foreach name $nets {
+      odb::dbNet_destroy [$block findNet $name]
+    }
+  }
   default {
     error "unknown mutation $::env(MUTATION)"
   }
