@@ -33,8 +33,10 @@ foreach net [$block getNets] {
     break
   }
 }
+# Without -for_timing the extraction reaches the timer only through a SPEF file, and every figure here would be
+# timed on pin loads alone.
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
   puts "parasitics: extracted"
 } else {
   estimate_parasitics -placement
