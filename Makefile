@@ -16,8 +16,8 @@ STAMPS := $(BUILD)/stamps
 LIBRARY_SCRIPTS := flow/libraries.tcl flow/design.tcl flow/constraints.tcl
 MACROS := fakeram_256x64 fakeram_256x128 fakeregfile_64x64
 
-.PHONY: all synth floorplan place cts global-route route eco gds routed-reports views picture reports ci-flow check-floorplan \
-  check-floorplan-bad outline-bad early clean-layout FORCE
+.PHONY: all synth floorplan place cts global-route route eco gds routed-reports views picture drop-maps reports ci-flow \
+  check-floorplan check-floorplan-bad outline-bad early clean-layout FORCE
 .DELETE_ON_ERROR:
 
 all: reports
@@ -59,7 +59,8 @@ $(eval $(call stage,5_taps,taps,$(LAYOUT)/4_scan_swap.odb,TAP_CELL TAP_PITCH ROW
 $(eval $(call stage,6_pdn,pdn,$(LAYOUT)/5_taps.odb,PDN_M5_PITCH PDN_M6_PITCH PDN_MESH_PITCH PDN_MACRO_PITCH))
 $(eval $(call stage,7_global_place,global_place,$(LAYOUT)/6_pdn.odb,PLACE_DENSITY CELL_PAD FLOW_THREADS,constraints/func.sdc))
 $(eval $(call stage,8_scan_stitch,scan_stitch,$(LAYOUT)/7_global_place.odb,SCAN_CHAIN_LIMIT SCAN_BAND_HEIGHT,constraints/func.sdc))
-$(eval $(call stage,9_place,detail_place,$(LAYOUT)/8_scan_stitch.odb,DETAIL_PAD FLOW_THREADS,constraints/func.sdc))
+$(eval $(call stage,8_spares,spares,$(LAYOUT)/8_scan_stitch.odb,))
+$(eval $(call stage,9_place,detail_place,$(LAYOUT)/8_spares.odb,DETAIL_PAD FLOW_THREADS,constraints/func.sdc))
 
 # clock tree, shift-mode hold, routing, fill and the ECO round
 $(eval $(call stage,10_cts,cts,$(LAYOUT)/9_place.odb,CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_WINDOW SRAM_CLOCK_REACH SRAM_CLOCK_DRIVE SRAM_CLOCK_BUFFER SRAM_CLOCK_STAGE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT FLOW_THREADS,constraints/func.sdc flow/clock.tcl))
@@ -130,11 +131,31 @@ views: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP).gds $(V
 # picture of the routed layout for the README
 doc/images/routed.png: $(LAYOUT)/final.gds flow/routed_picture.py
 	@mkdir -p $(@D)
-	$(call stream,flow/routed_picture.py,-rd gds=$< -rd png=$@ -rd size=$(PICTURE_SIZE),$(LAYOUT)/routed_picture.log) \
+	$(call stream,flow/routed_picture.py,-rd gds=$< -rd png=$@ -rd size=$(PICTURE_SIZE) -rd "lefs=$(MACRO_LEFS)",$(LAYOUT)/routed_picture.log) \
 	   || { tail -5 $(LAYOUT)/routed_picture.log; exit 1; }
 	@ls -l $@
 
 picture: doc/images/routed.png
+
+# placed floorplan with the cells coloured by unit
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+doc/images/floorplan.png: $(LAYOUT)/9_place.odb scripts/floorplan_picture.py scripts/picture_layout.py
+	$(call stream,scripts/floorplan_picture.py,-rd def_file=$(LAYOUT)/9_place.def -rd "lefs=$(STREAM_LEFS)" -rd png=$@ \
+	  -rd size=1400,$(LAYOUT)/floorplan_picture.log) || { tail -5 $(LAYOUT)/floorplan_picture.log; exit 1; }
+	@grep '^picture' $(LAYOUT)/floorplan_picture.log
+
+# each rail's static drop from a sign-off run's ir folder: make drop-maps DROP_RUN=r06 DROP_FOLDER=...
+DROP_RUN ?= latest
+DROP_FOLDER ?= $(BUILD)/signoff/$(TOP)/ir
+DROP_DEF ?= $(LAYOUT)/final.def
+drop-maps: scripts/drop_map.py scripts/picture_layout.py
+	@for net in VDD VSS; do \
+	  png=doc/images/drop_$$(echo $$net | tr A-Z a-z)_$(DROP_RUN).png; \
+	  $(call stream,scripts/drop_map.py,-rd folder=$(DROP_FOLDER) -rd net=$$net -rd run=$(DROP_RUN) -rd def_file=$(DROP_DEF) \
+	    -rd "lefs=$(MACRO_LEFS)" -rd png=$$png -rd size=1000,$(LAYOUT)/drop_map_$$net.log) \
+	    || { tail -5 $(LAYOUT)/drop_map_$$net.log; exit 1; }; \
+	  grep '^picture' $(LAYOUT)/drop_map_$$net.log; \
+	done
 
 # placed timing in both modes at both corners
 TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/placed_$(mode)_$(corner).rpt))
@@ -168,7 +189,7 @@ clean-layout:
 	rm -rf $(LAYOUT) $(REPORTS) $(STAMPS)
 
 # the floorplan check must fail on each broken copy of the placed design
-FLOORPLAN_MUTATIONS := macro_orientation keepout_cell pin_side channel_tap
+FLOORPLAN_MUTATIONS := macro_orientation keepout_cell pin_side channel_tap spare_clusters
 check-floorplan-bad: $(LAYOUT)/9_place.odb
 	@mkdir -p $(BUILD)/mutations
 	@for mutation in $(FLOORPLAN_MUTATIONS); do \
@@ -182,6 +203,7 @@ check-floorplan-bad: $(LAYOUT)/9_place.odb
 	done
 
 include ci.mk
+include ir.mk
 include checks.mk
 
 # the fixed outline must refuse a netlist over the utilization limit
