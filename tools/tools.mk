@@ -10,3 +10,8 @@ layout = $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
 # open tools: the GDS merge and the layout picture, $(call stream,SCRIPT,OPTIONS,LOG)
 STREAM_TOOL := klayout
 stream = QT_QPA_PLATFORM=offscreen $(STREAM_TOOL) -zz $(2) -r $(1) > $(3) 2>&1
+
+# static drop by level: the layout tool's grid solver read 24% (VDD) and 53% (VSS) more drop than sign-off's solver
+# on the same database, so the split uses the open solver that sign-off runs; $(call solve_grid,SCRIPT,LOG)
+GRID_SOLVER := openroad
+solve_grid = $(GRID_SOLVER) -no_splash -exit $(1) > $(2) 2>&1
