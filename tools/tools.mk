@@ -15,3 +15,6 @@ stream = QT_QPA_PLATFORM=offscreen $(STREAM_TOOL) -zz $(2) -r $(1) > $(3) 2>&1
 # on the same database, so the split uses the open solver that sign-off runs; $(call solve_grid,SCRIPT,LOG)
 GRID_SOLVER := openroad
 solve_grid = $(GRID_SOLVER) -no_splash -exit $(1) > $(2) 2>&1
+
+# a mutant against the original RTL, from reset: $(call prove_mutant,FOLDER,ORIGINAL,MUTANT,BOXES,FILES)
+prove_mutant = tools/mutant_proof.sh $(1) $(2) $(3) '$(4)' $(5)
