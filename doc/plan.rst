@@ -347,11 +347,11 @@ The project's scan shift simulation shifts a pattern through every chain of the 
 Floorplan
 ---------
 
-The outline is 1.3 times as wide as tall and sized so that the cells, with scan flops, and the macros fill 53% of the
-core. The floorplan script derives the outline and every region from the synthesized netlist, so a new synthesis moves
-them with it. The first synthesis with four lanes gave 13,650 um2 of cells after the scan swap, for a core of 255.2 x
-196.3 um. The frozen RTL gives 11,690 um2 of cells after the scan swap, and with 12,874 um2 of macros the core is
-245.7 x 189.0 um (46,437 um2) inside a 2.16 um margin, and the die is 250.0 x 193.3 um.
+The outline is fixed at 250.0 x 193.3 um (48,334 um2), a core of 4550 sites by 700 rows (245.7 x 189.0 um) inside a
+2.16 um margin. It was sized from the frozen RTL, whose 11,690 um2 of cells after the scan swap and 12,874 um2 of
+macros fill 53% of that core, 1.3 times as wide as tall. The floorplan stage takes the outline from the flow's settings
+and stops if a netlist needs more than 56% of the core, so a larger netlist is reported rather than given a larger
+die. Every region is derived from the outline and the netlist by query.
 
 The keep-out for the process monitor and thermal sensor is 24 x 24 um, centered at 40% of the die width and 55% of its
 height. It holds a hard placement blockage and routing obstructions on M1 to M4, so the M1 and M2 rails stop at its
@@ -375,8 +375,35 @@ east edge                         ``result_`` and ``motion_`` pins on M4, with t
 
 Macros are placed in orientation N or FN, so that each pair's M4 pins face their shared channel. Rows in a channel are
 too short for the tap step, so the floorplan script puts a tap in every channel row, which keeps every cell within
-30 um of a tap. Signals route on M1 to M7. Power uses M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9 mesh,
-and each macro's M4 supply pins are strapped from M5. M8 and M9 carry nothing else.
+30 um of a tap. Signals route on M1 to M7. M8 and M9 carry only the supply mesh.
+
+Power grid
+----------
+
+The block is fed only at its M9 pins, which are the full length of every M9 strap. The grid was sized from the
+static drop split by level (``make ir-split``), which solves the sign-off workload's instance power again with the
+levels above each one made ideal, so that each step gives one level's share. The first grid dropped 4.70% on VDD at
+the collocated register file, against the 2% limit. Its split at that macro was 12.3 mV from M8 to M7, 6.2 mV from M7
+to M6, 7.6 mV from M6 to M5 and 4.9 mV from M5 into the macro's M4 pins, and at the cells about 8 mV more lay in the
+M1 and M2 rails and their via stacks. Each level was therefore made denser, not only the north band, and the split
+of the new grid on the same placement and power is 8.8 mV (1.26%) on VDD and 8.7 mV (1.24%) on VSS, which leaves room
+for the workload's power to move. The run records r06 and r07 give both splits.
+
+=========  =======  =========  ============================================================================
+Layer      Width    Pitch      Use
+=========  =======  =========  ============================================================================
+M1, M2     0.018    row        cell rails, joined to M5 by a V2 to V4 stack at every M5 strap
+M5         0.12     5.4        core straps; the pitch halves each rail segment and each stack's current
+M5         0.216    2.16       over each macro, on its M4 supply pins; more V4 and V5 cuts per macro
+M6         0.288    5.4        doubles the V5 crossings over the macros and the cells
+M7         0.544    10.8       halves the M6 segments and the current of each M7 strap
+M8         1.6      10.8       halves the M7 segments
+M9         1.6      10.8       block supply pins, 23 for each net
+=========  =======  =========  ============================================================================
+
+Pitches are between straps of one net, and VDD and VSS alternate. The via arrays from M6 to M7 and from M8 to M9
+use a wider cut pitch than the default, which breaks the kit's cut spacing rules. The grid takes 6% of the M5 tracks
+in the core, 12% of M6 and 15% of M7.
 
 Spare cells
 -----------

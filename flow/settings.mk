@@ -35,11 +35,13 @@ export TAP_CELL := TAPCELL_ASAP7_75t_L
 export TAP_PITCH := 40
 export ROW_MIN_SITES := 4
 
-# power grid
-export PDN_M5_PITCH := 10.8
-export PDN_M6_PITCH := 10.8
-export PDN_MESH_PITCH := 21.6
-export PDN_MACRO_PITCH := 4.32
+# power grid, from the drop split by level (doc/plan.rst, Power grid)
+export PDN_M5_PITCH := 5.4
+export PDN_M6_PITCH := 5.4
+export PDN_M7_PITCH := 10.8
+export PDN_MESH_PITCH := 10.8
+export PDN_MACRO_WIDTH := 0.216
+export PDN_MACRO_PITCH := 2.16
 
 # global placement
 export PLACE_DENSITY := 0.62
