@@ -1,0 +1,49 @@
+.PHONY: macro-clock-report macro-clock-report-bad
+
+# Sign-off extracts in OpenROAD, from the DEF, since OpenROAD can't read the router's database. The hand-off SPEF
+# and the macro report take their parasitics the same way, one corner a session: the router's own extraction reads
+# hold at the macro inputs up to 6.5 ps away from it.
+EXTRACTION_TOOL := openroad
+
+# $(call extract_corner,DEF,CORNER,SPEF,LOG)
+extract_corner = FLOW_INPUT=$(1) FLOW_CORNER=$(2) FLOW_SPEF=$(3) $(EXTRACTION_TOOL) -no_splash -exit flow/extract.tcl > $(4) 2>&1 \
+  || { tail -n 5 $(4); exit 1; }
+
+# per-macro clock arrival and slack from the final database, with sign-off's extraction
+MACRO_CLOCK ?= $(BUILD)/macro_clock
+MACRO_CLOCK_INPUT ?= $(LAYOUT)/final
+MACRO_CLOCK_OUTPUT ?= doc/macro_clock.rst
+MACRO_CLOCK_RUN ?= unrecorded
+MACRO_CLOCK_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+$(MACRO_CLOCK)/%.spef: $(MACRO_CLOCK_INPUT).def flow/extract.tcl flow/libraries.tcl flow/design.tcl
+	@mkdir -p $(@D)
+	$(call extract_corner,$<,$*,$@,$(MACRO_CLOCK)/extract_$*.log)
+
+# $(call macro_clock_session,MODE,CORNER)
+define macro_clock_session
+$(MACRO_CLOCK)/$(1)_$(2).tsv: $(MACRO_CLOCK_INPUT).odb $(MACRO_CLOCK)/$(2).spef constraints/$(1).sdc scripts/macro_clock.tcl $(LIBRARY_SCRIPTS)
+	REPORT_THREADS=1 REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_INPUT=$(MACRO_CLOCK_INPUT).odb REPORT_SDC=constraints/$(1).sdc \
+	REPORT_SPEF=$(MACRO_CLOCK)/$(2).spef REPORT_FILE=$$@ $$(call layout,scripts/macro_clock.tcl,$(MACRO_CLOCK)/$(1)_$(2).log) \
+	  || { grep -h -E '^(FAIL|Error)' $(MACRO_CLOCK)/$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call macro_clock_session,$(mode),$(corner)))))
+
+macro-clock-report: $(foreach mode,func shift,$(foreach corner,slow fast,$(MACRO_CLOCK)/$(mode)_$(corner).tsv))
+	REPORT_FOLDER=$(MACRO_CLOCK) REPORT_OUTPUT=$(MACRO_CLOCK_OUTPUT) \
+	REPORT_SOURCE="run $(MACRO_CLOCK_RUN), commit $(MACRO_CLOCK_COMMIT)" tclsh scripts/macro_clock_table.tcl
+
+# the report must fail on a macro clocked late through a slow cell, and on one left without a clock
+MACRO_CLOCK_MUTATIONS := late_clock no_clock
+macro-clock-report-bad: $(LAYOUT)/final.odb
+	@for mutation in $(MACRO_CLOCK_MUTATIONS); do \
+	  folder=$(MACRO_CLOCK)/bad/$$mutation; mkdir -p $$folder; \
+	  MUTATION=$$mutation FLOW_INPUT=$(LAYOUT)/final.odb FLOW_OUTPUT=$$folder/final.odb \
+	    $(call layout,tests/cases/macro_clock/mutate.tcl,$$folder/mutate.log) || { tail -n 5 $$folder/mutate.log; exit 1; }; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) MACRO_CLOCK=$$folder MACRO_CLOCK_INPUT=$$folder/final \
+	    MACRO_CLOCK_OUTPUT=$$folder/macro_clock.rst macro-clock-report > $$folder/report.log 2>&1; then \
+	    echo "$$mutation: the macro clock report passed a broken database"; exit 1; \
+	  fi; \
+	  grep -q '^FAIL' $$folder/report.log || { echo "$$mutation: the report stopped without a finding"; tail -n 5 $$folder/report.log; exit 1; }; \
+	  echo "$$mutation: caught"; grep '^FAIL' $$folder/report.log; \
+	done
