@@ -9,6 +9,28 @@ EXTRACTION_TOOL := openroad
 extract_corner = FLOW_INPUT=$(1) FLOW_CORNER=$(2) FLOW_SPEF=$(3) $(EXTRACTION_TOOL) -no_splash -exit flow/extract.tcl > $(4) 2>&1 \
   || { tail -n 5 $(4); exit 1; }
 
+# hand-off views beyond the Makefile's: routed database, SPEF at each corner, constraints of each mode
+$(VIEWS)/$(TOP)_%.spef: $(LAYOUT)/final.def flow/extract.tcl flow/libraries.tcl flow/design.tcl
+	@mkdir -p $(@D)
+	$(call extract_corner,$<,$*,$@,$(VIEWS)/extract_$*.log)
+
+$(VIEWS)/$(TOP)_slow.lib: $(VIEWS)/$(TOP)_slow.spef
+$(VIEWS)/$(TOP)_fast.lib: $(VIEWS)/$(TOP)_fast.spef
+
+$(VIEWS)/$(TOP).odb: $(LAYOUT)/final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).def: $(LAYOUT)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP)_%.sdc: $(LAYOUT)/final.odb $(VIEWS)/$(TOP)_slow.spef constraints/%.sdc flow/mode_constraints.tcl $(LIBRARY_SCRIPTS)
+	FLOW_INPUT=$(LAYOUT)/final.odb FLOW_SPEF=$(VIEWS)/$(TOP)_slow.spef FLOW_SDC=constraints/$*.sdc FLOW_OUTPUT=$@ \
+	$(call layout,flow/mode_constraints.tcl,$(VIEWS)/constraints_$*.log) || { tail -n 5 $(VIEWS)/constraints_$*.log; exit 1; }
+
+views: $(VIEWS)/$(TOP).odb $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+
 # per-macro clock arrival and slack from the final database, with sign-off's extraction
 MACRO_CLOCK ?= $(BUILD)/macro_clock
 MACRO_CLOCK_INPUT ?= $(LAYOUT)/final
