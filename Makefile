@@ -205,6 +205,7 @@ check-floorplan-bad: $(LAYOUT)/9_place.odb
 include ci.mk
 include ir.mk
 include proofs.mk
+include handoff.mk
 include checks.mk
 
 # the fixed outline must refuse a netlist over the utilization limit
