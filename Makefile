@@ -68,7 +68,7 @@ $(eval $(call stage,11_shift_hold,shift_hold,$(LAYOUT)/10_cts.odb,HOLD_SLACK_MAR
 $(eval $(call stage,12_global_route,global_route,$(LAYOUT)/11_shift_hold.odb,SLEW_MARGIN CAP_MARGIN ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT FLOW_THREADS,constraints/func.sdc))
 $(eval $(call stage,13_detail_route,detail_route,$(LAYOUT)/12_global_route.odb,ROUTE_END_ITERATIONS FLOW_THREADS,constraints/func.sdc))
 $(eval $(call stage,14_fill,fill,$(LAYOUT)/13_detail_route.odb,FILL_CELLS))
-$(eval $(call stage,15_eco,eco,$(LAYOUT)/14_fill.odb,ECO_HOLD_SLACK_MARGIN ECO_SLEW_MARGIN HOLD_BUFFER_PERCENT ROUTE_END_ITERATIONS FILL_CELLS TAP_CELL RCX_RULES FLOW_THREADS,constraints/func.sdc))
+$(eval $(call stage,15_eco,eco,$(LAYOUT)/14_fill.odb,ECO_HOLD_SLACK_MARGIN ECO_MACRO_HOLD_MARGIN ECO_SLEW_MARGIN HOLD_BUFFER_PERCENT ROUTE_END_ITERATIONS FILL_CELLS TAP_CELL RCX_RULES FLOW_THREADS,constraints/func.sdc))
 
 floorplan: $(LAYOUT)/6_pdn.odb
 place: $(LAYOUT)/9_place.odb

@@ -40,12 +40,6 @@ proc limit_violations {} {
   regexp -all -line {VIOLATED} $text
 }
 
-# Until the settings give the macro inputs a margin of their own, they take the general one.
-if {![info exists ::env(ECO_MACRO_HOLD_MARGIN)]} {
-  puts "eco: ECO_MACRO_HOLD_MARGIN is not set, so the macro inputs take ECO_HOLD_SLACK_MARGIN"
-  set ::env(ECO_MACRO_HOLD_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
-}
-
 # data and enable inputs of the macros, and their clock pins
 set macro_inputs {}
 set macro_clocks {}

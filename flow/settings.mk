@@ -82,6 +82,8 @@ export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_
 
 # ECO round on the routed design
 export ECO_HOLD_SLACK_MARGIN := 5
+# sign-off's extraction read hold at the macro inputs up to 6.5 ps worse than the flow's (r05)
+export ECO_MACRO_HOLD_MARGIN := 10
 export ECO_SLEW_MARGIN := 5
 
 # GDS and picture: macros without a layout stay black boxes
