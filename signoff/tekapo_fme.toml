@@ -134,3 +134,11 @@ reason = "held in a core register while the acknowledge is high; the front end l
 what = "unread_input"
 names = ["motion_data[57]", "motion_data[58]", "motion_data[59]", "motion_data[60]", "motion_data[61]", "motion_data[62]", "motion_data[63]", "pu_data[60]", "pu_data[61]", "pu_data[62]", "pu_data[63]"]
 reason = "reserved bits of the write-back and PU records, which the interface sets to 0 and the block does not read"
+
+[[rebuilt]]
+committed = "views/tekapo_fme.lef"
+built = "build/views/tekapo_fme.lef"
+
+[[rebuilt]]
+committed = "views/tekapo_fme_*.lib"
+built = "build/views/tekapo_fme_*.lib"
