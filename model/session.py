@@ -160,8 +160,12 @@ class Session:
         # fetched ahead for a record that is never issued
         self.phase.reference.extend(window_fill(self.current_frame.reference, pu))
 
-    def core_reset(self, cycles):
-        self.item(CORE_RESET, cycles, "core reset")
+    def core_reset(self, cycles, collocated_delay=0):
+        # the collocated fill restarts collocated_delay falling edges after the release, the others at once
+        if not (0 <= cycles < 1 << 16 and 0 <= collocated_delay < 1 << 16):
+            raise ValueError("reset length and collocated delay are 16-bit fields")
+        comment = "core reset" + (f", collocated fill {collocated_delay} cycles late" if collocated_delay else "")
+        self.item(CORE_RESET, cycles | (collocated_delay << 16), comment)
         self.new_phase()
 
     def end_phase(self):

@@ -94,7 +94,9 @@ def stalls(lanes):
     return session
 
 
-# core reset while a 64 x 64 PU runs and the next window fills; restart at a picture start
+# Core reset while a 64 x 64 PU runs and the next window fills, with the collocated fill idle after a whole block.
+# Source and reference restart at once, and the collocated fill a few cycles later, so that its first ready cycle
+# passes without a beat.
 def core_reset(lanes):
     session = Session("core_reset", 404, lanes)
     opening_checks(session)
@@ -108,7 +110,7 @@ def core_reset(lanes):
     session.control_read(ADDRESS_STATUS)
     session.spare_window(PuRecord(0, 8, 64, 64, 0, 0, 0, 3, -2, 0))
     session.idle(180)
-    session.core_reset(20)
+    session.core_reset(20, collocated_delay=8)
 
     frame = Frame(128, 128, session.rng)
     session.start_picture(frame)

@@ -46,6 +46,7 @@ module tekapo_fme_tb;
   localparam int REFERENCE = 1;
   localparam int COLLOCATED = 2;
   localparam int STREAMS = 3;
+  localparam int COLLOCATED_BLOCK_BEATS = 16;
 
   // random generators
   localparam int RANDOM_RESULT_READY = 3;
@@ -162,6 +163,7 @@ module tekapo_fme_tb;
   logic [127:0] stream_data [STREAMS];
   int stream_transfers [STREAMS];
   int stream_offered [STREAMS];
+  longint stream_start [STREAMS];
 
   // monitor state
   longint core_cycle;
@@ -362,6 +364,7 @@ module tekapo_fme_tb;
     for (int stream = 0; stream < STREAMS; stream++) begin
       stream_transfers[stream] = 0;
       stream_offered[stream] = 0;
+      stream_start[stream] = 0;
       stream_valid[stream] = 1'b0;
       stream_data[stream] = '0;
     end
@@ -419,7 +422,8 @@ module tekapo_fme_tb;
       stream_valid[stream] = 1'b0;
       stream_data[stream] = {noise(), noise()};
     end
-    if (stream_valid[stream] !== 1'b1 && stream_transfers[stream] < stream_length[stream]) begin
+    if (stream_valid[stream] !== 1'b1 && stream_transfers[stream] < stream_length[stream] &&
+        core_cycle >= stream_start[stream]) begin
       if (!(allow_gap && fill_stalls && random_below(stream, 4) == 0)) begin
         logic [128:0] beat;
         beat = stream_beat(stream, stream_transfers[stream]);
@@ -779,7 +783,7 @@ module tekapo_fme_tb;
 
   // core reset with the stream partners, then phase 1 from its first cycle
 
-  task automatic core_reset(input longint cycles);
+  task automatic core_reset(input longint cycles, input longint collocated_delay);
     core_align();
     $display("core reset at cycle %0d, after %0d of %0d results of phase %0d", core_cycle, results_received,
              expected_length, phase);
@@ -791,6 +795,14 @@ module tekapo_fme_tb;
     while (!reset_due) core_step();
     reset_due = 1'b0;
     rst_core_n = 1'b0;
+
+    // a late collocated restart tests the buffer only where its last beat ended a block
+    if (collocated_delay > 0 &&
+        (stream_transfers[COLLOCATED] == 0 || stream_transfers[COLLOCATED] % COLLOCATED_BLOCK_BEATS != 0)) begin
+      fail($sformatf("late collocated restart after a reset at %0d collocated beats, not at a block end",
+                     stream_transfers[COLLOCATED]));
+    end
+
     streams_running = 1'b0;
     pu_valid = 1'b0;
     motion_valid = 1'b0;
@@ -800,6 +812,9 @@ module tekapo_fme_tb;
       sequence_progress++;
     end
     rst_core_n = 1'b1;
+
+    // the collocated fill may start late, so that its first ready cycle passes with no beat
+    stream_start[COLLOCATED] = core_cycle + collocated_delay;
     start_streams();
     first_after_reset = 1'b1;
   endtask
@@ -904,7 +919,7 @@ module tekapo_fme_tb;
           end
         end
         ITEM_CORE_RESET: begin
-          core_reset(longint'(payload));
+          core_reset(longint'(payload[15:0]), longint'(payload[31:16]));
           item_index = -1;
         end
         ITEM_END_OF_PHASE: end_of_phase();
@@ -948,6 +963,7 @@ module tekapo_fme_tb;
       stream_data[stream] = '0;
       stream_transfers[stream] = 0;
       stream_offered[stream] = 0;
+      stream_start[stream] = 0;
       stream_length[stream] = 0;
     end
     core_cycle = 0;
