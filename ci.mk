@@ -25,6 +25,7 @@ own-checks: gds
 	$(MAKE) reset-sim
 	$(MAKE) clock-reports
 
+SIGNOFF_FLAGS ?=
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) own-checks
