@@ -24,6 +24,7 @@ own-checks: gds
 	$(MAKE) scan-shift SCAN_SHIFT_STAGE=final
 	$(MAKE) reset-sim
 	$(MAKE) clock-reports
+	$(MAKE) macro-clock-report
 
 SIGNOFF_FLAGS ?=
 signoff: gds views
