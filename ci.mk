@@ -25,6 +25,7 @@ own-checks: gds
 	$(MAKE) reset-sim
 	$(MAKE) clock-reports
 	$(MAKE) macro-clock-report
+	$(MAKE) worst-paths
 
 SIGNOFF_FLAGS ?=
 signoff: gds views

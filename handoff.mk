@@ -69,3 +69,13 @@ macro-clock-report-bad: $(LAYOUT)/final.odb
 	  grep -q '^FAIL' $$folder/report.log || { echo "$$mutation: the report stopped without a finding"; tail -n 5 $$folder/report.log; exit 1; }; \
 	  echo "$$mutation: caught"; grep '^FAIL' $$folder/report.log; \
 	done
+
+# ten worst setup paths at SS on sign-off's extraction, for the run record
+.PHONY: worst-paths
+$(MACRO_CLOCK)/worst_paths_ss.txt: $(MACRO_CLOCK_INPUT).odb $(MACRO_CLOCK)/slow.spef constraints/func.sdc scripts/worst_paths.tcl
+	REPORT_THREADS=4 REPORT_INPUT=$(MACRO_CLOCK_INPUT).odb REPORT_CORNER=slow REPORT_SDC=constraints/func.sdc \
+	REPORT_SPEF=$(MACRO_CLOCK)/slow.spef REPORT_FILE=$@ $(call layout,scripts/worst_paths.tcl,$(MACRO_CLOCK)/worst_paths.log) \
+	  || { tail -n 5 $(MACRO_CLOCK)/worst_paths.log; exit 1; }
+
+worst-paths: $(MACRO_CLOCK)/worst_paths_ss.txt
+	@cat $<
