@@ -1,67 +1,203 @@
-Integration notes
-=================
+Tekapo-FME integration notes
+============================
 
-Tekapo-FME is delivered as one hard block with its routed database, GDS, LEF, Liberty at the slow and fast corners,
-the final netlist, SPEF and SDC (``make views``). These notes give what the chip level must provide and what it can
-rely on. Ports, records and registers are in ``interface.rst``.
+Tekapo-FME is delivered as one hard block, ``tekapo_fme``, with its routed database, GDS, LEF, Liberty at SS and FF,
+final netlist, SPEF and the constraints of both modes. These notes give what the chip level must provide and what it
+can rely on. Ports, records and registers are specified in *Tekapo-FME interface*.
 
-Placement and pins
-------------------
+Figures come from run r07 (*Runs*), the layout with the second power grid and the spare-cell clusters, unless a table
+names another run. Its layout and per-macro report were made on commit ``69cf8cb`` and its sign-off run from a checkout
+of commit ``9e6cb13``, whose constraints and limits are the same (RTL ``f252b44`` in both). The block is not signed off.
+Its open items are listed at the end.
 
-The block is a rectangle 1.3 times as wide as tall, of about 259.5 x 200.6 um. Pins lie on M4 (west and east edges)
-and M5 (north and south edges), grouped by interface:
+Outline and pins
+----------------
 
-=======  ===============================================  =====
-Edge     Pins                                             Layer
-=======  ===============================================  =====
-west     ``pu_``, ``src_``                                M4
-north    ``ref_``, ``col_``                               M5
-east     ``result_``, ``motion_``                         M4
-south    ``clk_core`` and ``clk_ctl`` at the middle;      M5
-         ``ctl_``, resets and scan at the east end
-=======  ===============================================  =====
+The outline is fixed at 250.02 x 193.32 um (48,334 um2), with the origin at the south-west corner. Signal pins lie on
+M4 on the west and east edges and on M5 on the north and south edges, 0.096 um apart within a group. The groups below
+run from south to north on the west and east edges and from west to east on the north and south edges. Within a group
+the bits are in the order that the pin placer chose next to their registers, so the LEF view is the reference for each
+pin's position.
 
-The block's own keep-out for the process monitor and thermal sensor is 24 x 24 um, centered at 40% of the width and
-55% of the height. It holds no cells and no M1 to M4 shapes. The chip level may place the sensor there and route over
-it on M5 to M7.
+=====  =====  ===============  ====  ==============================================================================
+Edge   Layer  Span, um         Pins  Group
+=====  =====  ===============  ====  ==============================================================================
+west   M4     88.2 to 106.6    192   ``pu_valid``, ``pu_ready``, ``pu_data[59:0]``, ``src_valid``, ``src_ready``,
+                                     ``src_data[127:0]``, interleaved
+west   M4     146.8 to 147.1   4     ``pu_data[63:60]`` (reserved, not read)
+north  M5     187.2 to 199.6   130   ``ref_data[127:0]``, ``ref_valid``, ``ref_ready``
+north  M5     223.9 to 237.3   130   ``col_ready``, ``col_valid``, ``col_data[127:0]``
+east   M4     29.0 to 31.8     30    ``motion_data[55:28]``, ``motion_data[26:25]``
+east   M4     43.9             1     ``motion_data[27]``
+east   M4     62.8 to 74.0     80    ``result_data[95]``, ``result_data[80:14]``, ``result_data[11:0]``
+east   M4     76.6 to 80.4     8     ``result_data[86:81]``, ``result_data[13:12]``
+east   M4     85.1 to 93.7     30    ``result_ready``, ``result_valid``, ``motion_valid``, ``motion_ready``,
+                                     ``motion_data[56]``, ``motion_data[24:0]``
+east   M4     100.8 to 101.9   8     ``result_data[94:87]``
+east   M4     143.3 to 145.0   7     ``motion_data[63:57]`` (reserved, not read)
+south  M5     125.0            1     ``clk_core``
+south  M5     127.0            1     ``clk_ctl``
+south  M5     224.8 to 235.7   114   ``ctl_`` (75 pins), ``rst_core_n``, ``rst_ctl_n``, ``scan_en``, ``scan_out[35:0]``
+south  M5     244.6 to 248.0   36    ``scan_in[35:0]``
+=====  =====  ===============  ====  ==============================================================================
 
-Power
------
+The supply pins are on M9 and are given under Power.
 
-VDD and VSS are brought in on the M8 and M9 mesh, which carries nothing else. The chip's bumps or straps connect to
-the block's M9 pins. Signals use M1 to M7. For IR analysis the macros count 3 mW for each 256x64, 5 mW for each
-256x128 and 2 mW for the 64x64. The block's share of the static drop limit is given with the sign-off figures in the
-README. In a hierarchy the drops of the levels add, so the chip level must keep its own drop within the remainder.
+Clocks
+------
 
-Clocks and resets
------------------
+``clk_core`` runs at 1.188 GHz (841.7 ps), twice the 594 MHz pixel clock. ``clk_ctl`` runs at 250 MHz (4.0 ns) and is
+asynchronous to it. Both enter on M5 at the middle of the south edge, ``clk_core`` at x = 125.0 um and ``clk_ctl`` 2 um
+east of it, and are timed as driven by a ``BUFx4_ASAP7_75t_R``. The block's tree starts at the pin.
 
-``clk_core`` is 1.188 GHz, twice the 594 MHz pixel clock, and ``clk_ctl`` 250 MHz, asynchronous to it. Both are
-driven into the block at the middle of the south edge. The block's clock insertion delay and skew are reported per
-corner with the sign-off figures, with the arrival and hold slack at each macro clock pin
-(``build/clock_reports/macro_clock_ss.rpt`` and ``_ff.rpt`` after ``make clock-reports``).
+In functional mode the control clock period must stay above four core periods (3.37 ns at 1.188 GHz). With ``clk_ctl``
+at 250 MHz, ``clk_core`` must therefore not run below 1.0 GHz, and a chip that slows the core clock must slow the
+control clock with it. With a faster control clock, the acknowledge of an access that a control reset interrupted can
+arrive late enough to be taken for the next access's (*Tekapo-FME interface*, Control port).
 
-``rst_core_n`` must be the reset of the whole encoder pipeline: the search engine, the fetch engine and mode decision
-restart at a picture start with the block, because the streams carry no framing that could be found again in mid-flow.
-``rst_ctl_n`` may be asserted alone. Both are asynchronous on assertion and are synchronized inside.
+The tree of ``clk_core`` reaches 14,052 flops and the 17 macro clock pins. Insertion delay is the latest arrival at any
+of them, and skew the spread from the earliest to the latest, with the macro clock pins included. Both are read in func
+mode from the routed database with sign-off's extraction (*Macro clock arrival and slack*, Clock tree).
+
+======  =================  ========  ========  ====================  ====  ===========  ====
+Corner  Flop mean arrival  Earliest  Latest    Insertion limit       Skew  Skew limit   Run
+======  =================  ========  ========  ====================  ====  ===========  ====
+SS      239.8              201.8     261.3     350                   59.5  80           r07
+FF      145.8              128.3     164.2     350                   36.0  80           r07
+======  =================  ========  ========  ====================  ====  ===========  ====
+
+Times are in ps. The macro clock pins are balanced to arrive up to 40 ps ahead of the flop mean, which eases hold into
+the macros. In r07 they arrive 7.4 to 38.1 ps ahead at SS, and from 17.5 ps ahead to 2.3 ps behind at FF. The worst
+slack at a macro input is 21.0 ps for hold and 402.6 ps for setup.
+
+Resets
+------
+
+``rst_core_n`` must be the reset of the whole encoder pipeline. The search engine, the fetch engine and mode decision
+restart at a picture start with the block, because the streams carry no framing that could be found again in mid-flow,
+and software writes both configuration banks again. ``rst_ctl_n`` may be asserted alone, and the core then keeps
+running with its configuration. Both resets are asynchronous on assertion and synchronized inside on release, and each
+reaches its logic two to three cycles of its clock after the pin is released. From the cycle in which a reset is
+asserted, every ready and valid that the block drives in that domain is 0, so no transfer is taken while the logic
+behind a port is in reset.
 
 Port timing
 -----------
 
-Budgets are external delays counted from the mean clock arrival at the block's registers, as the Liberty views state
-them.
+Budgets are external delays counted from the mean clock arrival at the block's registers, with 0 ps as the minimum in
+both modes. Inputs are timed as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded with 5 fF. The values are those
+of ``constraints/func.sdc`` and ``constraints/shift.sdc``, and the sign-off configuration holds both files to them.
 
-=========================  =========  ================
-Ports                      Clock      Budget in and out
-=========================  =========  ================
-``pu_``, ``src_``          clk_core   340 ps
-``ref_``, ``col_``         clk_core   420 ps
-``result_``, ``motion_``   clk_core   380 ps
-``ctl_``                   clk_ctl    2.0 ns
-=========================  =========  ================
+==============================  =========  ===================  ===================
+Ports                           Clock      Functional, in/out   Shift, in/out
+==============================  =========  ===================  ===================
+``pu_``, ``src_``               clk_core   340 ps               340 ps
+``ref_``, ``col_``              clk_core   420 ps               420 ps
+``result_``, ``motion_``        clk_core   380 ps               380 ps
+``ctl_``                        clk_ctl    2.0 ns               2.0 ns
+``scan_in``, ``scan_out`` 0-34  clk_core   150 ps               1.0 ns
+``scan_in``, ``scan_out`` 35    clk_ctl    150 ps               1.0 ns
+period of ``clk_core``                     841.7 ps             5.0 ns
+period of ``clk_ctl``                      4.0 ns               5.0 ns
+==============================  =========  ===================  ===================
 
 Every port is registered at the block's edge, except ``result_ready``, which drives the next state of the result
-register directly (``interface.rst``, Result link).
+register directly (*Tekapo-FME interface*, Result link). The 678 port registers on ``clk_core`` lie within 21.3 ps of
+the mean arrival at SS, against sign-off's limit of 42.1 ps, so the budgets hold at each of them (r07). The crossings
+between the two clocks lie inside the block and are bounded at one core period. ``rst_core_n`` and ``rst_ctl_n`` have
+the same bound and no hold relation.
+
+Power
+-----
+
+VDD and VSS are brought in only at the block's M9 pins. M8 and M9 carry nothing but the supply mesh, and signals use
+M1 to M7.
+
+=====  ====  ======  =======  ========  ==========================================  ====
+Net    Pins  Width   Pitch    Length    Position                                    Run
+=====  ====  ======  =======  ========  ==========================================  ====
+VDD    23    1.6 um  10.8 um  189.6 um  vertical, centres at x = 7.36 to 244.96 um  r07
+VSS    23    1.6 um  10.8 um  189.0 um  vertical, centres at x = 4.16 to 241.76 um  r07
+=====  ====  ======  =======  ========  ==========================================  ====
+
+Each pin is the full length of an M9 strap, from y = 2.15 um, and each VSS strap lies 3.2 um west of a VDD strap.
+
+On the testbench's workload at 1.188 GHz, the sign-off power check gives 155.2 mW at TT in functional mode, of which
+113.7 mW is the macros' (r07). With ideal supplies at the M9 pins, the static drop at that power is 8.84 mV (1.26%) on
+VDD and 8.67 mV (1.24%) on VSS, both at the collocated register file in the north-east corner, against the
+specification's 2% per rail (r07).
+
+In a hierarchy the drops of the levels add, so the chip's grid from its bumps to the block's M9 pins must keep within
+the chip's budget less the block's share. Against a budget of 2% of the 0.7 V supply (14 mV), that leaves 5.2 mV
+(0.74%) on VDD and 5.3 mV (0.76%) on VSS at this power.
+
+Keep-out
+--------
+
+The process monitor and thermal sensor have a keep-out of 24 x 24 um, from (88.0, 94.3) to (112.0, 118.3) um, centred
+at 40% of the width and 55% of the height. It holds a placement blockage and routing obstructions on M1 to M4, so it
+contains no cells, no macros and no block wiring on M1 to M4, and the M1 and M2 rails stop at its edges. The block's own
+signal wires cross it on M5 to M7, and its supply straps on M5 to M9. The chip level may place the sensor there.
+
+Note that the LEF view obstructs the whole outline on every layer, the keep-out included. A chip-level placement of
+the sensor therefore needs the keep-out opened in the abstract for placement and M1 to M4 first.
+
+Spare cells
+-----------
+
+136 clusters of spare gates are spread over the core for metal-only ECOs, one for each tile of a 14 x 11 grid that
+holds rows, at a pitch of 17.6 um across and 17.2 um up. They take 122.9 um2, 1.04% of the 11,777 um2 of cells
+(r07). Each cluster sits on the row place nearest its tile's centre and holds:
+
+==========================  =====  ==================================================================
+Cell                        Count  Use
+==========================  =====  ==================================================================
+``TIELOx1_ASAP7_75t_R``     1      holds every input of the cluster low
+``NAND2x1_ASAP7_75t_R``     1
+``NOR2x1_ASAP7_75t_R``      1
+``INVx2_ASAP7_75t_R``       2
+``BUFx2_ASAP7_75t_R``       2
+``AO22x1_ASAP7_75t_R``      1      two-input multiplexer, with a spare inverter on the select
+``DFFHQNx1_ASAP7_75t_R``    1      D tied low, on ``clk_core``, on no scan chain
+==========================  =====  ==================================================================
+
+Cells are named ``spare_<row>_<column>_<kind>``, with the tile's row and column counted from the south-west corner and
+the kinds ``tie``, ``nand``, ``nor``, ``inverter_0``, ``inverter_1``, ``buffer_0``, ``buffer_1``, ``mux`` and ``flop``.
+A cluster's tie net is ``spare_<row>_<column>_low``. The gates, the tie cells and the tie nets are dont_touch. Every
+spare flop hangs on a leaf of the ``clk_core`` tree as an ordinary sink, so an ECO that uses one needs no clock wiring.
+The spare cells drive nothing.
+
+Lane count and throughput
+-------------------------
+
+The block has four interpolation lanes, not the eight first planned. Eight lanes came to 143,932 cells at the first
+synthesis against the specification's estimate of about 50,000, and four to 86,193 (r01). With four lanes the
+specification's bound for a 16 x 16 PU is 304 cycles, and the workload run of the testbench measures 295 (r05).
+
+A 3840 x 2160 picture holds 32,400 16 x 16 PUs, so one pass at 60 pictures a second is 1.944 M PUs a second, and the
+core clock allows 1.188 GHz / 1.944 M = 611 cycles a PU for one pass.
+
+=====  ==================  ====================  ====================
+Lanes  16 x 16 PU, cycles  Passes, 3840 wide     Passes, 4096 wide
+=====  ==================  ====================  ====================
+4      295 (bench, r05)    2.07                  1.94
+4      304 (bound)         2.01                  1.88
+8      176 (bound)         3.47                  3.26
+=====  ==================  ====================  ====================
+
+The block therefore gives about two passes of 16 x 16 PUs over each 4K60 picture on one reference picture, not the
+three that eight lanes would give. At 4096 samples wide, the widest picture that the motion line holds (34,560 PUs,
+573 cycles a pass), two full passes are not reached. The cycle figure counts from the start of processing to the
+result, so the few cycles between one result and the next start lower each figure slightly.
+
+Scan
+----
+
+Test mode shifts at 200 MHz with ``scan_en`` = 1. The layout flow stitches 14,031 flops into 36 chains by location:
+``scan_in[0]`` to ``scan_in[34]`` on ``clk_core``, of up to 398 flops each, and ``scan_in[35]`` on ``clk_ctl``, of 118
+flops (r07). No chain has a lockup latch. The reset synchronizers' flops, the first stages of the request and
+acknowledge synchronizers and the spare flops are on no chain. The chain order is written to the flow's scan chain
+report (``build/reports/scan_chains.txt``) and is fixed by the final netlist.
 
 Partners
 --------
@@ -69,15 +205,51 @@ Partners
 - The search engine sends PU records in CTU raster order, with at least one record for each CTU.
 - The fetch engine sends one window for each record in record order, and one source CTU and one collocated block for
   each CTU, both in CTU order. Collocated entries outside the picture have ``inter`` = 0.
-- Mode decision must derive the predictor list again from final motion before coding, since the result's predictor is
-  an estimate. It sends write-backs in coding order and one ``ctu_last`` record for every CTU, intra and partial CTUs
-  included, before any write-back of a later CTU.
+- Mode decision must derive the predictor list again from final motion before coding, because the result's predictor
+  is an estimate. It sends write-backs in coding order and one ``ctu_last`` record for every CTU, intra and partial
+  CTUs included, before any write-back of a later CTU.
 - Software writes the bank that the next records name, never the bank in use, and writes both banks again after a core
   reset.
 
-Scan
-----
+Estimates
+---------
 
-Test mode shifts at 200 MHz with ``scan_en`` = 1. There are 36 chains: ``scan_in[0]`` to ``scan_in[34]`` on
-``clk_core`` and ``scan_in[35]`` on ``clk_ctl``, each of at most 500 flops, none with a lockup latch. The reset
-synchronizers' flops are not on a chain. The chain order is in the hand-off views.
+The macros' views (``fakeram_256x64``, ``fakeram_256x128``, ``fakeregfile_64x64``) are typical-only, so their arcs carry
+a 10% derate and every figure that rests on them is an estimate: the arrival and slack at each macro pin, the skew and
+earliest arrival above (the earliest sink is a macro clock pin at both corners), every timing path that starts or ends
+at a macro, and the block's Liberty views. The macros state no internal clock latency. The power and drop figures take
+the macros' power from their Liberty and from the specification's fixed 3 mW for each 256x64, 5 mW for each 256x128
+and 2 mW for the 64x64, so they are estimates too.
+
+Hand-off views
+--------------
+
+``make views`` rebuilds every view from the routed database in ``build/layout``:
+
+==========================================  ==========================================================
+View                                        Built as
+==========================================  ==========================================================
+GDS, routed database, DEF                   ``build/views/tekapo_fme.gds``, ``.odb``, ``.def``
+LEF abstract                                ``build/views/tekapo_fme.lef``
+Liberty at SS and FF                        ``build/views/tekapo_fme_slow.lib``, ``_fast.lib``
+final netlist                               ``build/views/tekapo_fme.v``
+SPEF at SS and FF                           ``build/views/tekapo_fme_slow.spef``, ``_fast.spef``
+constraints of each mode                    ``build/views/tekapo_fme_func.sdc``, ``_shift.sdc``
+==========================================  ==========================================================
+
+The LEF and Liberty views are also committed in ``views/``, and sign-off checks them against each build.
+``make macro-clock-report`` rebuilds the per-macro report, *Macro clock arrival and slack*, which gives the clock
+arrival, its offset from the flop mean and the setup and hold slack at each macro's pins in both modes, from sign-off's
+extraction.
+
+Open items
+----------
+
+Sign-off's pending list holds one row. Five of the 50 mutants of the latest draw survive while both bars pass: a
+half-stage predictor index bit and the vertical-filter valid held high in lanes 2 and 3, which analysis finds never
+reach the outputs; bit 62 of the collocated word, proved equal to the design at the outputs; and the collocated buffer's
+first write after a core reset, which changes the outputs and needs a bench run that restarts with a late collocated
+stream.
+
+The sign-off run of r07 left out the function checks (design, bench, coverage, mutants, gate-level simulation) and ran
+the comparison of the final netlist with the RTL on its own. Both were left to the whole sign-off run r08.
