@@ -245,11 +245,11 @@ extraction.
 Open items
 ----------
 
-Sign-off's pending list holds one row. Five of the 50 mutants of the latest draw survive while both bars pass: a
-half-stage predictor index bit and the vertical-filter valid held high in lanes 2 and 3, which analysis finds never
-reach the outputs; bit 62 of the collocated word, proved equal to the design at the outputs; and the collocated buffer's
-first write after a core reset, which changes the outputs and needs a bench run that restarts with a late collocated
-stream.
+Sign-off's pending list holds one row. Five of the 50 mutants of the latest draw survive while both bars pass. Three of
+them, a half-stage predictor index bit and the vertical-filter valid held high in lanes 2 and 3, are found by analysis
+never to reach the outputs. A fourth, bit 62 of the collocated word, is proved equal to the design at the outputs. The
+fifth, the collocated buffer's first write after a core reset, changes the outputs and needs a bench run that restarts
+with a late collocated stream.
 
 The sign-off run of r07 left out the function checks (design, bench, coverage, mutants, gate-level simulation) and ran
 the comparison of the final netlist with the RTL on its own. Both were left to the whole sign-off run r08.
