@@ -14,7 +14,7 @@ Outline and pins
 ----------------
 
 The outline is fixed at 250.02 x 193.32 um (48,334 um2), with the origin at the south-west corner. Signal pins lie on
-M4 on the west and east edges and on M5 on the north and south edges, 0.096 um apart within a group. The groups below
+M4 on the west and east edges and on M5 on the north and south edges, on a 0.096 um grid. The groups below
 run from south to north on the west and east edges and from west to east on the north and south edges. Within a group
 the bits are in the order that the pin placer chose next to their registers, so the LEF view is the reference for each
 pin's position.

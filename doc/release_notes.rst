@@ -7,8 +7,8 @@ Release 1.0 (draft)
 Release 1.0 hands over Tekapo-FME, the fractional motion estimation refinement unit of the 4K60 HEVC encoder, as one
 hard block, ``tekapo_fme``, in ASAP7 at 1.188 GHz with four interpolation lanes and 17 SRAM macros. The RTL is frozen
 at commit ``f252b44``. The figures below are those of the layout of run r07, with the second power grid and the
-spare-cell clusters, unless a row names another run. The release commit and the release run are named in the README. The block is not signed off, and what is still open is
-listed below.
+spare-cell clusters, unless a row names another run. The release commit and the release run are named in the README.
+The block is not signed off, and what is still open is listed below.
 
 Contents
 ~~~~~~~~
