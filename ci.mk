@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/tekapo_fme.toml
 
 .PHONY: ci ci-model ci-front
 
-ci: ci-model ci-front ci-flow equivalence scan-shift reset-sim reset-sim-bad scan-shift-bad
+ci: ci-model ci-front ci-flow equivalence scan-shift reset-sim reset-sim-bad scan-shift-bad mutant-proofs mutant-proofs-bad
 
 # reference model self-checks, and the committed vectors against a fresh generation
 ci-model:
