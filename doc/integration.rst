@@ -139,8 +139,8 @@ at 40% of the width and 55% of the height. It holds a placement blockage and rou
 contains no cells, no macros and no block wiring on M1 to M4, and the M1 and M2 rails stop at its edges. The block's own
 signal wires cross it on M5 to M7, and its supply straps on M5 to M9. The chip level may place the sensor there.
 
-Note that the LEF view obstructs the whole outline on every layer, the keep-out included. A chip-level placement of
-the sensor therefore needs the keep-out opened in the abstract for placement and M1 to M4 first.
+The LEF view obstructs the whole outline on every layer except inside the keep-out, where the device layers and M1
+to M4 are left open for the sensor. M5 and above stay obstructed there.
 
 Spare cells
 -----------

@@ -75,8 +75,6 @@ Known limitations
   final motion (*Tekapo-FME interface*, Result link).
 - In functional mode the control clock period must stay above four core periods, so ``clk_core`` must not run below
   1.0 GHz while ``clk_ctl`` runs at 250 MHz.
-- The LEF abstract obstructs the whole outline on every layer, the sensor keep-out included, so the keep-out must be
-  opened in the abstract for placement and M1 to M4 before the chip level places the sensor there.
 - DRC is judged on a sample of windows, 104 of the die's 520 in r07, and the 73,555 markers in 15 rules that stock
   blocks break too are not judged. The kit has no antenna rules and no LVS deck, so LVS traces the GDS's metal to the
   cells' pins and extracts no device. The macros are black boxes in both.
