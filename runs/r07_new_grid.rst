@@ -66,4 +66,21 @@ The per-macro report (``make macro-clock-report``) on the same database reads th
 +21.0 ps (SS and FF, worse of the two) and the clock insertion at 261.3 ps (SS) and 164.2 ps (FF), with 59.5 ps and
 36.0 ps of skew over flops and SRAM clock pins. The spare flops hang on the tree as 136 more sinks.
 
+Macro hold on two extractions
+-----------------------------
+
+The -4.3, -4.1 and -2.4 ps of hold into three motion macros at FF that the project's clock report gave on r05 were
+the report's own fault. It extracted without ``-for_timing``, so the router's extraction never reached its timer (the
+router says so in ``LPN-0014``), and it timed the clock and data on pin loads alone. Without wires the clock at
+``u_motion_store.lines[1]`` arrived at 90.9 ps and the data at 140.8 ps against a 50 ps hold time. With the
+extracted wires the same pins read 22.4, 24.8 and 25.1 ps on the flow's extraction and 20.5, 23.8 and 23.1 ps on
+sign-off's. The real gap between the two extractions at the 1,390 macro input pins at FF is -1.7 to +6.5 ps, the
+flow reading higher, and comes from the router's extraction engine itself: sign-off's via resistances in the flow's
+extraction did not change it. The ECO round now holds the macro inputs to a margin of their own,
+``ECO_MACRO_HOLD_MARGIN`` = 10 ps, which covers that gap, and pads only ends that miss it. On r07 it had nothing to
+repair: the worst macro input reads +21.9 ps on the flow's extraction and +21.0 ps on sign-off's.
+
+The insertion and skew figures of the README up to r05 came from the same wire-less timing (176.7 ps and 65.6 ps at
+SS). With wires the r05 database gives 250.6 ps and 64.1 ps, and 252.0 ps and 61.9 ps on sign-off's extraction.
+
 ``rtl`` ran alone from the same checkout; its result is in r08.
