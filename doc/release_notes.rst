@@ -6,8 +6,8 @@ Release 1.0 (draft)
 
 Release 1.0 hands over Tekapo-FME, the fractional motion estimation refinement unit of the 4K60 HEVC encoder, as one
 hard block, ``tekapo_fme``, in ASAP7 at 1.188 GHz with four interpolation lanes and 17 SRAM macros. The RTL is frozen
-at commit ``f252b44``. The figures below are those of the layout of run r07, with the second power grid and the
-spare-cell clusters, unless a row names another run. The release commit and the release run are named in the README.
+at commit ``f252b44``. The figures below are those of the whole sign-off run r08, whose layout, with the second power
+grid and the spare-cell clusters, equals r07's byte for byte. The release commit and the release run are named in the README.
 The block is not signed off, and what is still open is listed below.
 
 Contents
@@ -52,14 +52,13 @@ power on the workload, TT                    none                       155.2 mW
 die area                                     48,000 to 48,400 um2       48,334 um2 (250.02 x 193.32 um)   r07
 DRC and LVS                                  no class of error beyond   pass, 3 of 3 and 7 of 7 items     r07
                                              a stock block's
-half-to-quarter turnaround                   at most 8 cycles           5 cycles                          r05 (bench)
-16 x 16 PU with four lanes                   at most 304 cycles         295 cycles                        r05 (bench)
-SLVT share of cells                          at most 32%                23.0%                             r05 (own)
-hold buffers                                 under 10% of cell area     2.6%                              r05 (own)
+half-to-quarter turnaround                   at most 8 cycles           5 cycles at every PU size         r08 (bench)
+16 x 16 PU with four lanes                   at most 304 cycles         295 cycles, RTL and final netlist r08 (bench)
+SLVT share of cells                          at most 32%                23.9%                             r08 (own)
+hold buffers                                 under 10% of cell area     2.5%                              r08 (own)
 ===========================================  =========================  ================================  =============
 
-The r05 figures were measured on the layout before the second power grid. The testbench figures do not depend on the
-layout.
+The r07 figures were measured on the same layout as r08.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -82,12 +81,10 @@ Known limitations
 Open items
 ~~~~~~~~~~
 
-- Five of the 50 mutants of the latest draw survive while both bars pass, which is the pending list's one row. Three
-  of them, a half-stage predictor index bit and the vertical-filter valid held high in lanes 2 and 3, are found by
-  analysis never to reach the outputs. A fourth, bit 62 of the collocated word, is proved equal to the design at the
-  outputs. The fifth, the collocated buffer's first write after a core reset, changes the outputs and needs a bench
-  run that restarts with a late collocated stream.
-- The sign-off run of r07 left out the function checks and ran the comparison of the final netlist with the RTL on its
-  own. Both were left to the whole sign-off run r08.
-- The SLVT and hold-buffer shares and the testbench figures are still those of r05, and are to be measured again in
-  the release run.
+- Four of the 50 mutants of the latest draw survive while both bars pass, which is the pending list's one row. Bit 62
+  of the collocated word is proved equal to the design at the outputs. For the half-stage predictor index bit and the
+  vertical-filter valid held high in lanes 2 and 3, analysis finds no input sequence that reaches the outputs, and the
+  equivalence proofs ended undecided after 900 s each. The collocated buffer's first write after a core reset, a
+  survivor of r05, is now caught by the core reset run.
+- The release run itself, ``make signoff`` and the release bars on a clean checkout of the release commit, is named in
+  the README once it has been made.
