@@ -29,3 +29,15 @@ $(IR_SPLIT)/%.csv: $(IR_DEF) scripts/ir_split.tcl
 
 ir-split: $(IR_VOLTAGES)
 	python3 scripts/ir_split.py --folder $(IR_SPLIT) --levels $(IR_LEVELS) --def $(IR_DEF) | tee $(IR_SPLIT)/split.txt
+
+# the split must stop on a voltage file that is not the solver's
+.PHONY: ir-split-bad
+ir-split-bad: $(IR_VOLTAGES)
+	rm -rf $(IR_SPLIT)/bad && mkdir -p $(IR_SPLIT)/bad
+	cp $(IR_VOLTAGES) $(IR_SPLIT)/bad/
+	sed -i '1s/Voltage/Current/' $(IR_SPLIT)/bad/VSS_m6.csv
+	@if python3 scripts/ir_split.py --folder $(IR_SPLIT)/bad --levels $(IR_LEVELS) --def $(IR_DEF) > $(IR_SPLIT)/bad/split.txt 2>&1; then \
+	  echo "ir-split-bad: the split read a broken voltage file"; exit 1; \
+	fi
+	@tail -n 1 $(IR_SPLIT)/bad/split.txt
+	@echo "ir-split-bad: caught"
