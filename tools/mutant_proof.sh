@@ -68,7 +68,7 @@ prove() {
     return 5
   }
   local status=0
-  (cd "$folder" && eqcheck --config "$root/tools/mutant_proof.yaml" > run.log 2>&1) || status=$?
+  (cd "$folder" && eqcheck --config "$root/${MUTANT_PROOF_CONFIG:-tools/mutant_proof.yaml}" > run.log 2>&1) || status=$?
   grep -h 'Verdict' "$folder/run.log" | sed "s/^\[[^]]*\] \[[^]]*\] \[[^]]*\] /mutant proof: $name: /" | tee "$folder/result.txt"
   return $status
 }

@@ -18,3 +18,6 @@ solve_grid = $(GRID_SOLVER) -no_splash -exit $(1) > $(2) 2>&1
 
 # a mutant against the original RTL, from reset: $(call prove_mutant,FOLDER,ORIGINAL,MUTANT,BOXES,FILES)
 prove_mutant = tools/mutant_proof.sh $(1) $(2) $(3) '$(4)' $(5)
+
+# the same with the registers that no reset sets powered up alike in both designs
+prove_mutant_coupled = MUTANT_PROOF_CONFIG=tools/mutant_proof_coupled.yaml tools/mutant_proof.sh $(1) $(2) $(3) '$(4)' $(5)
