@@ -60,3 +60,13 @@ mutant-proofs-undecided:
 	@failed=0; $(foreach name,$(UNDECIDED_MUTANTS),$(call mutant_copy,$(name)) || exit 1; \
 	  $(call mutant_run,$(name)) || failed=1;) \
 	exit $$failed
+
+# the same patches with the registers that no reset sets powered up alike in both designs
+mutant_run_coupled = $(call prove_mutant_coupled,$(MUTANT_PROOFS)/coupled/$(1),$(MUTANT_PROOFS)/copies/original,$(MUTANT_PROOFS)/copies/$(1),$(call mutant_boxes,$(1)),$(PROOF_FILES))
+
+.PHONY: mutant-proofs-coupled
+mutant-proofs-coupled:
+	$(call mutant_copy,original)
+	@failed=0; $(foreach name,$(UNDECIDED_MUTANTS),$(call mutant_copy,$(name)) || exit 1; \
+	  $(call mutant_run_coupled,$(name)) || failed=1;) \
+	exit $$failed
