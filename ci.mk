@@ -26,8 +26,10 @@ own-checks: gds
 	$(MAKE) clock-reports
 	$(MAKE) macro-clock-report
 	$(MAKE) worst-paths
+	$(MAKE) view-manifest-bad
 
 SIGNOFF_FLAGS ?=
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) own-checks
+	$(MAKE) view-manifest

@@ -79,3 +79,17 @@ $(MACRO_CLOCK)/worst_paths_ss.txt: $(MACRO_CLOCK_INPUT).odb $(MACRO_CLOCK)/slow.
 
 worst-paths: $(MACRO_CLOCK)/worst_paths_ss.txt
 	@cat $<
+
+# size and sha256 of every hand-off view, for the release record; the bad case drops the GDS and must fail
+.PHONY: view-manifest view-manifest-bad
+view-manifest: views
+	sh scripts/view_manifest.sh $(VIEWS) $(TOP) > $(VIEWS)/manifest.txt
+	@cat $(VIEWS)/manifest.txt
+
+view-manifest-bad: views
+	@folder=$(BUILD)/view_manifest_bad; rm -rf $$folder; mkdir -p $$folder; \
+	for file in $(VIEWS)/$(TOP)*; do ln -s $$(realpath $$file) $$folder/; done; rm $$folder/$(TOP).gds; \
+	if sh scripts/view_manifest.sh $$folder $(TOP) > $$folder/manifest.txt 2> $$folder/manifest.err; then \
+	  echo "view-manifest-bad: a folder without the GDS passed"; exit 1; fi; \
+	grep -q 'FAIL view_manifest: $(TOP).gds is missing' $$folder/manifest.err || { cat $$folder/manifest.err; exit 1; }; \
+	echo "view-manifest-bad: caught"; cat $$folder/manifest.err
