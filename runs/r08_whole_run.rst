@@ -147,10 +147,12 @@ passes with each mutation, and two proofs against the original ended undecided:
 .. code-block:: text
 
    registers chosen after reset (make mutant-proofs-undecided)
-   rate_half_index_bit8  INCONCLUSIVE (exit 2): budget-exhausted ... at 726 s
-   lane2_valid_stuck     INCONCLUSIVE (exit 2): budget-exhausted ... at 842 s
-   lane3_valid_stuck     INCONCLUSIVE (exit 2): budget-exhausted ... at 879 s
+   rate_half_index_bit8  undecided when the proof's budget ran out, at 726 s
+   lane2_valid_stuck     undecided when the proof's budget ran out, at 842 s
+   lane3_valid_stuck     undecided when the proof's budget ran out, at 879 s
    both designs powered up alike (by hand on the same inputs; make mutant-proofs-coupled repeats it)
-   rate_half_index_bit8  INCONCLUSIVE (exit 2): budget-exhausted ... at 721 s
-   lane2_valid_stuck     INCONCLUSIVE (exit 2): budget-exhausted ... at 803 s
-   lane3_valid_stuck     INCONCLUSIVE (exit 2): budget-exhausted ... at 799 s
+   rate_half_index_bit8  undecided when the proof's budget ran out, at 721 s
+   lane2_valid_stuck     undecided when the proof's budget ran out, at 803 s
+   lane3_valid_stuck     undecided when the proof's budget ran out, at 799 s
+
+The equivalence tool's own lines for these proofs stand in ``tools/logs/mutant_proofs.txt``.
