@@ -16,9 +16,10 @@ r05    whole sign-off of r04            sign-off          met       0          m
 r06    drop split, grid candidates      grid on r05       n/a       n/a        n/a       n/a         n/a    n/a
 r07    new grid, spare cells            sign-off, no rtl  +25.6     0          +6.4      1 edge      0      10,667
 r08    whole run, clean checkout        sign-off but rtl  +25.6     0          +6.4      1 edge      0      10,667
+r09    figures of record                sign-off but rtl  +25.6     0          +6.4      1 edge      0      10,667
 =====  ===============================  ================  ========  =========  ========  ==========  =====  ===========
 
 In r04 the first WNS and TNS are at placement and the second after routing and the ECO. In r05 the sign-off command's
 slack check passed every setup and hold item in both modes at SS, TT and FF; its static IR drop failed at 4.70% (VDD)
-and 4.15% (VSS). In r07 and r08 WNS and hold are the sign-off command's worst setup at SS and worst hold at FF,
+and 4.15% (VSS). In r07, r08 and r09 WNS and hold are the sign-off command's worst setup at SS and worst hold at FF,
 and its drop was 1.26% (VDD) and 1.24% (VSS). Cell area is after synthesis, in um2, without macros.

@@ -1,0 +1,31 @@
+name,figure,value
+tekapo_fme,bench_cycles,15330
+tekapo_fme,bench_pu16_cycles,295
+tekapo_fme,bench_turnaround_16x16_cycles,5
+tekapo_fme,bench_turnaround_16x56_cycles,5
+tekapo_fme,bench_turnaround_16x8_cycles,5
+tekapo_fme,bench_turnaround_24x48_cycles,5
+tekapo_fme,bench_turnaround_32x40_cycles,5
+tekapo_fme,bench_turnaround_32x8_cycles,5
+tekapo_fme,bench_turnaround_40x32_cycles,5
+tekapo_fme,bench_turnaround_48x24_cycles,5
+tekapo_fme,bench_turnaround_56x16_cycles,5
+tekapo_fme,bench_turnaround_64x64_cycles,5
+tekapo_fme,bench_turnaround_64x8_cycles,5
+tekapo_fme,bench_turnaround_8x16_cycles,5
+tekapo_fme,bench_turnaround_8x56_cycles,5
+tekapo_fme,bench_turnaround_8x8_cycles,5
+tekapo_fme,bench_turnaround_cycles,5
+tekapo_fme,cell_area_um2,12518.6
+tekapo_fme,core_area_um2,46437.3
+tekapo_fme,die_area_um2,48333.9
+tekapo_fme,excepted_endpoints,2148
+tekapo_fme,exceptions,14
+tekapo_fme,hold_slack_ns,0.006404
+tekapo_fme,max_delays_ns,0.8417
+tekapo_fme,period_ns,0.8417
+tekapo_fme,power_mw,155.24
+tekapo_fme,setup_slack_ns,0.02555
+tekapo_fme,synth_cells,75810
+tekapo_fme,timed_endpoints,59082
+tekapo_fme,wire_length_um,517178

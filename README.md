@@ -12,11 +12,12 @@ block, `tekapo_fme`, in ASAP7 at 1.188 GHz, with 17 SRAM macros and four interpo
 
 Not signed off. The RTL is frozen at commit `f252b44`. The layout with the second power grid and the spare cells is
 routed and streamed, and the whole sign-off run r08 (commit `0cbf00e`, clean checkout, empty build) passed every check
-that had ended when this README was written: 26 checks, with lock, frozen and antenna not applicable. Its `rtl` check
-was still running then, and `goals`, `faults`, `levels` and `record` wait for it, so r08 printed no verdict and
-`runs/signoff.csv` was not written. The `rtl` check of the same netlist, run alone in r07, passed 7 of 7 items after
-3 h 49 min. The one open row of `signoff/pending` is four surviving mutants, each with its finding. Release 1.0 has
-not been made: its run, `make signoff` and the release bars on a clean checkout, is still to come.
+that had ended when its record was written: 26 checks, with lock, frozen and antenna not applicable. Its `rtl` check
+was still running then, so r08 printed no verdict. The `rtl` check of the same netlist, run alone in r07, passed 7 of 7
+items after 3 h 49 min. Run r09 (commit `577ec61`, clean checkout, empty build) ran every check but `rtl` with
+`--record`: 27 checks passed, and it wrote the figures of record, `runs/signoff.csv`, equal to r08's. The one open row
+of `signoff/pending` is four surviving mutants, each with its finding. Release 1.0 has not been made: its run,
+`make signoff` and the release bars on a clean checkout, is still to come.
 
 ## Targets
 
@@ -52,8 +53,8 @@ the per-macro report), each seen to fail on a broken input.
 
 Open:
 
-- The whole run with every check ended and a verdict: r08's `rtl` check had not ended at the time of writing, and the
-  `record` figures (`runs/signoff.csv`) are not yet written.
+- The whole run with every check ended and a verdict: r08's `rtl` check had not ended at the time of writing, and r09
+  left `rtl` out.
 - Four mutants of the latest draw survive while both bars pass (`signoff/pending`). Bit 62 of the collocated word is
   proved equal to the design at the outputs. The half-stage predictor index bit and the vertical-filter valid held
   high in lanes 2 and 3 missed three attempts: directed bench runs, which analysis shows cannot reach the outputs, and
