@@ -21,3 +21,6 @@ prove_mutant = tools/mutant_proof.sh $(1) $(2) $(3) '$(4)' $(5)
 
 # the same with the registers that no reset sets powered up alike in both designs
 prove_mutant_coupled = MUTANT_PROOF_CONFIG=tools/mutant_proof_coupled.yaml tools/mutant_proof.sh $(1) $(2) $(3) '$(4)' $(5)
+
+# the same as the coupled proof with a budget of three hours, past the equivalence tool's default of two
+prove_mutant_long = MUTANT_PROOF_CONFIG=tools/mutant_proof_long.yaml tools/mutant_proof.sh $(1) $(2) $(3) '$(4)' $(5)
