@@ -70,3 +70,15 @@ mutant-proofs-coupled:
 	@failed=0; $(foreach name,$(UNDECIDED_MUTANTS),$(call mutant_copy,$(name)) || exit 1; \
 	  $(call mutant_run_coupled,$(name)) || failed=1;) \
 	exit $$failed
+
+# The same coupled proofs with a budget of three hours each, run side by side (four threads each), since the two
+# attempts above ran out of their 15 min budgets. The target fails on any verdict but a proof.
+mutant_run_long = $(call prove_mutant_long,$(MUTANT_PROOFS)/long/$(1),$(MUTANT_PROOFS)/copies/original,$(MUTANT_PROOFS)/copies/$(1),$(call mutant_boxes,$(1)),$(PROOF_FILES))
+
+.PHONY: mutant-proofs-long
+mutant-proofs-long:
+	$(call mutant_copy,original)
+	@$(foreach name,$(UNDECIDED_MUTANTS),$(call mutant_copy,$(name)) || exit 1;) \
+	pids=""; $(foreach name,$(UNDECIDED_MUTANTS),( $(call mutant_run_long,$(name)) ) > $(MUTANT_PROOFS)/long_$(name).log 2>&1 & pids="$$pids $$!";) \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	cat $(MUTANT_PROOFS)/long_*.log; exit $$failed
