@@ -27,9 +27,11 @@ own-checks: gds
 	$(MAKE) macro-clock-report
 	$(MAKE) worst-paths
 	$(MAKE) view-manifest-bad
+	$(MAKE) pin-map-bad
 
 SIGNOFF_FLAGS ?=
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) own-checks
 	$(MAKE) view-manifest
+	$(MAKE) pin-map

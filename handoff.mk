@@ -93,3 +93,18 @@ view-manifest-bad: views
 	  echo "view-manifest-bad: a folder without the GDS passed"; exit 1; fi; \
 	grep -q 'FAIL view_manifest: $(TOP).gds is missing' $$folder/manifest.err || { cat $$folder/manifest.err; exit 1; }; \
 	echo "view-manifest-bad: caught"; cat $$folder/manifest.err
+
+# pin map of the built LEF abstract by edge, layer and order, and the supply pins, for the integration notes; the bad
+# case moves one pin off the edge and must fail
+.PHONY: pin-map pin-map-bad
+pin-map: $(VIEWS)/$(TOP).lef
+	python3 scripts/pin_map.py $< > $(REPORTS)/pin_map.txt
+	@cat $(REPORTS)/pin_map.txt
+
+pin-map-bad: $(VIEWS)/$(TOP).lef
+	@mkdir -p $(BUILD)/pin_map_bad; \
+	sed '/PIN pu_valid/,/END pu_valid/s/RECT  0 /RECT  5 /' $< > $(BUILD)/pin_map_bad/moved.lef; \
+	if python3 scripts/pin_map.py $(BUILD)/pin_map_bad/moved.lef > /dev/null 2> $(BUILD)/pin_map_bad/err.txt; then \
+	  echo "pin-map-bad: a pin off the edge passed"; exit 1; fi; \
+	grep -q 'signal pin pu_valid lies on no edge' $(BUILD)/pin_map_bad/err.txt || { cat $(BUILD)/pin_map_bad/err.txt; exit 1; }; \
+	echo "pin-map-bad: caught"; cat $(BUILD)/pin_map_bad/err.txt
