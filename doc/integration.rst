@@ -5,19 +5,19 @@ Tekapo-FME is delivered as one hard block, ``tekapo_fme``, with its routed datab
 final netlist, SPEF and the constraints of both modes. These notes give what the chip level must provide and what it
 can rely on. Ports, records and registers are specified in *Tekapo-FME interface*.
 
-Figures come from run r07 (*Runs*), the layout with the second power grid and the spare-cell clusters, unless a table
-names another run. Its layout and per-macro report were made on commit ``69cf8cb`` and its sign-off run from a checkout
-of commit ``9e6cb13``, whose constraints and limits are the same (RTL ``f252b44`` in both). The block is not signed off.
-Its open items are listed at the end.
+Figures come from the release run r10 (*Runs*): a whole sign-off run with the project's own checks, the per-macro
+report and the pin map, on a clean checkout of the release commit ``511269f`` (RTL ``f252b44``), the layout with the
+second power grid and the spare-cell clusters. Release 1.0 is signed off: r10 and the release bars of run r11 both
+printed SIGNOFF PASS. Its open items are listed at the end.
 
 Outline and pins
 ----------------
 
 The outline is fixed at 250.02 x 193.32 um (48,334 um2), with the origin at the south-west corner. Signal pins lie on
-M4 on the west and east edges and on M5 on the north and south edges, on a 0.096 um grid. The groups below
-run from south to north on the west and east edges and from west to east on the north and south edges. Within a group
-the bits are in the order that the pin placer chose next to their registers, so the LEF view is the reference for each
-pin's position.
+M4 on the west and east edges and on M5 on the north and south edges, on a 0.096 um grid. The groups below run from
+south to north on the west and east edges and from west to east on the north and south edges; ``make pin-map`` writes
+the same map from the built LEF (r10). Within a group the bits are in the order that the pin placer chose next to their
+registers, so the LEF view is the reference for each pin's position.
 
 =====  =====  ===============  ====  ==============================================================================
 Edge   Layer  Span, um         Pins  Group
@@ -62,12 +62,12 @@ mode from the routed database with sign-off's extraction (*Macro clock arrival a
 ======  =================  ========  ========  ====================  ====  ===========  ====
 Corner  Flop mean arrival  Earliest  Latest    Insertion limit       Skew  Skew limit   Run
 ======  =================  ========  ========  ====================  ====  ===========  ====
-SS      239.8              201.8     261.3     350                   59.5  80           r07
-FF      145.8              128.3     164.2     350                   36.0  80           r07
+SS      239.8              201.8     261.3     350                   59.5  80           r10
+FF      145.8              128.3     164.2     350                   36.0  80           r10
 ======  =================  ========  ========  ====================  ====  ===========  ====
 
 Times are in ps. The macro clock pins are balanced to arrive up to 40 ps ahead of the flop mean, which eases hold into
-the macros. In r07 they arrive 7.4 to 38.1 ps ahead at SS, and from 17.5 ps ahead to 2.3 ps behind at FF. The worst
+the macros. In r10 they arrive 7.4 to 38.1 ps ahead at SS, and from 17.5 ps ahead to 2.3 ps behind at FF. The worst
 slack at a macro input is 21.0 ps for hold and 402.6 ps for setup.
 
 Resets
@@ -103,7 +103,7 @@ period of ``clk_ctl``                      4.0 ns               5.0 ns
 
 Every port is registered at the block's edge, except ``result_ready``, which drives the next state of the result
 register directly (*Tekapo-FME interface*, Result link). The 678 port registers on ``clk_core`` lie within 21.3 ps of
-the mean arrival at SS, against sign-off's limit of 42.1 ps, so the budgets hold at each of them (r07). The crossings
+the mean arrival at SS, against sign-off's limit of 42.1 ps, so the budgets hold at each of them (r10). The crossings
 between the two clocks lie inside the block and are bounded at one core period. ``rst_core_n`` and ``rst_ctl_n`` have
 the same bound and no hold relation.
 
@@ -116,16 +116,16 @@ M1 to M7.
 =====  ====  ======  =======  ========  ==========================================  ====
 Net    Pins  Width   Pitch    Length    Position                                    Run
 =====  ====  ======  =======  ========  ==========================================  ====
-VDD    23    1.6 um  10.8 um  189.6 um  vertical, centres at x = 7.36 to 244.96 um  r07
-VSS    23    1.6 um  10.8 um  189.0 um  vertical, centres at x = 4.16 to 241.76 um  r07
+VDD    23    1.6 um  10.8 um  189.6 um  vertical, centres at x = 7.36 to 244.96 um  r10
+VSS    23    1.6 um  10.8 um  189.0 um  vertical, centres at x = 4.16 to 241.76 um  r10
 =====  ====  ======  =======  ========  ==========================================  ====
 
 Each pin is the full length of an M9 strap, from y = 2.15 um, and each VSS strap lies 3.2 um west of a VDD strap.
 
 On the testbench's workload at 1.188 GHz, the sign-off power check gives 155.2 mW at TT in functional mode, of which
-113.7 mW is the macros' (r07). With ideal supplies at the M9 pins, the static drop at that power is 8.84 mV (1.26%) on
+113.7 mW is the macros' (r10). With ideal supplies at the M9 pins, the static drop at that power is 8.84 mV (1.26%) on
 VDD and 8.67 mV (1.24%) on VSS, both at the collocated register file in the north-east corner, against the
-specification's 2% per rail (r07).
+specification's 2% per rail (r10).
 
 In a hierarchy the drops of the levels add, so the chip's grid from its bumps to the block's M9 pins must keep within
 the chip's budget less the block's share. Against a budget of 2% of the 0.7 V supply (14 mV), that leaves 5.2 mV
@@ -146,8 +146,9 @@ Spare cells
 -----------
 
 136 clusters of spare gates are spread over the core for metal-only ECOs, one for each tile of a 14 x 11 grid that
-holds rows, at a pitch of 17.6 um across and 17.2 um up. They take 122.9 um2, 1.04% of the 11,777 um2 of cells
-(r07). Each cluster sits on the row place nearest its tile's centre and holds:
+holds rows, at a pitch of 17.6 um across and 17.2 um up. They take 122.9 um2, 1.03% of the 11,963 um2 of placed
+cells, and every row lies within 12.3 um of a cluster (r10). Each cluster sits on the row place nearest its tile's
+centre and holds:
 
 ==========================  =====  ==================================================================
 Cell                        Count  Use
@@ -172,7 +173,8 @@ Lane count and throughput
 
 The block has four interpolation lanes, not the eight first planned. Eight lanes came to 143,932 cells at the first
 synthesis against the specification's estimate of about 50,000, and four to 86,193 (r01). With four lanes the
-specification's bound for a 16 x 16 PU is 304 cycles, and the workload run of the testbench measures 295 on the RTL and on the final netlist (r08).
+specification's bound for a 16 x 16 PU is 304 cycles, and the workload run of the testbench measures 295 on the RTL
+and on the final netlist (r10).
 
 A 3840 x 2160 picture holds 32,400 16 x 16 PUs, so one pass at 60 pictures a second is 1.944 M PUs a second, and the
 core clock allows 1.188 GHz / 1.944 M = 611 cycles a PU for one pass.
@@ -180,7 +182,7 @@ core clock allows 1.188 GHz / 1.944 M = 611 cycles a PU for one pass.
 =====  ==================  ====================  ====================
 Lanes  16 x 16 PU, cycles  Passes, 3840 wide     Passes, 4096 wide
 =====  ==================  ====================  ====================
-4      295 (bench, r08)    2.07                  1.94
+4      295 (bench, r10)    2.07                  1.94
 4      304 (bound)         2.01                  1.88
 8      176 (bound)         3.47                  3.26
 =====  ==================  ====================  ====================
@@ -195,7 +197,7 @@ Scan
 
 Test mode shifts at 200 MHz with ``scan_en`` = 1. The layout flow stitches 14,031 flops into 36 chains by location:
 ``scan_in[0]`` to ``scan_in[34]`` on ``clk_core``, of up to 398 flops each, and ``scan_in[35]`` on ``clk_ctl``, of 118
-flops (r07). No chain has a lockup latch. The reset synchronizers' flops, the first stages of the request and
+flops (r10). No chain has a lockup latch. The reset synchronizers' flops, the first stages of the request and
 acknowledge synchronizers and the spare flops are on no chain. The chain order is written to the flow's scan chain
 report (``build/reports/scan_chains.txt``) and is fixed by the final netlist.
 
@@ -245,7 +247,8 @@ extraction.
 Open items
 ----------
 
-Sign-off's pending list holds one row. Four of the 50 mutants of the latest draw survive while both bars pass (r08).
-Bit 62 of the collocated word is proved equal to the design at the outputs. For the half-stage predictor index bit and
-the vertical-filter valid held high in lanes 2 and 3, analysis finds no input sequence that reaches the outputs, and
-their equivalence proofs ended undecided. None of them changes what the chip level sees.
+Sign-off's pending list holds one row of the project's own, which the sign-off command does not judge. Three of the 50
+mutants of the latest draw survive while both bars pass (r10): the half-stage predictor index bit and the
+vertical-filter valid held high in lanes 2 and 3. Analysis finds no input sequence that carries them to the outputs,
+and four attempts neither killed nor proved them (*Runs*, r10 and r11). Bit 62 of the collocated word, a fourth
+survivor, is proved equal to the design at the outputs. None of them changes what the chip level sees.

@@ -412,7 +412,8 @@ Spare gates for metal-only ECOs are added after global placement and the scan st
 core is cut into a grid of square tiles, and every tile that holds rows gets one cluster, on the row place nearest the
 tile's centre, so that the macro channels get clusters too. The tile size follows from a target of 1% of the cell area,
 read from the placed design. With the frozen RTL that gives 136 clusters on a 14 x 11 grid, at a pitch of 17.6 um
-across and 17.2 um up, for 122.9 um2 against 11,777 um2 of cells (1.04%). Every row lies within 12.3 um of a cluster.
+across and 17.2 um up, for 122.9 um2 against 11,777 um2 of cells at global placement (1.04%); after repair the placed
+cells take 11,963 um2, and the share is 1.03% (run r10). Every row lies within 12.3 um of a cluster.
 
 ==========================  =====  ===================================================================================
 Cell                        Count  Use

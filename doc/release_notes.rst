@@ -1,14 +1,16 @@
 Tekapo-FME release notes
 ========================
 
-Release 1.0 (draft)
--------------------
+Release 1.0
+-----------
 
 Release 1.0 hands over Tekapo-FME, the fractional motion estimation refinement unit of the 4K60 HEVC encoder, as one
-hard block, ``tekapo_fme``, in ASAP7 at 1.188 GHz with four interpolation lanes and 17 SRAM macros. The RTL is frozen
-at commit ``f252b44``. The figures below are those of the whole sign-off run r08, whose layout, with the second power
-grid and the spare-cell clusters, equals r07's byte for byte. The release commit and the release run are named in the README.
-The block is not signed off, and what is still open is listed below.
+hard block, ``tekapo_fme``, in ASAP7 at 1.188 GHz with four interpolation lanes and 17 SRAM macros. Release 1.0 is
+commit ``511269f``; its RTL is frozen at commit ``f252b44``. The figures below come from the release run r10, a whole
+sign-off run with the project's own checks on a clean checkout of that commit, and the release bars were applied to
+the same build in run r11 (*Runs*). Both printed ``SIGNOFF PASS tekapo_fme: 30 passed; not applicable: frozen,
+antenna, levels, faults``: release 1.0 is signed off. ``make views`` on a clean checkout of the release commit builds
+every hand-off view; their sizes and sha256 sums from r10 stand in the run record (*Runs*, r10 and r11).
 
 Contents
 ~~~~~~~~
@@ -34,6 +36,10 @@ analyses            the static drop split by grid level (``make ir-split``), the
                     drop of each rail
 ==================  =========================================================================================
 
+Commits after ``511269f`` add the pin map (``make pin-map``), the three-hour mutant proofs
+(``make mutant-proofs-long``), the per-macro report as r10 wrote it and the records of the release runs. They change
+no RTL, constraint, layout script, view or sign-off configuration.
+
 Figures
 ~~~~~~~
 
@@ -42,28 +48,28 @@ Each figure names its run. Figures that rest on the macros' typical-only views a
 ===========================================  =========================  ================================  =============
 Figure                                       Specification              Measured                          Run
 ===========================================  =========================  ================================  =============
-setup and hold with OCV, both modes          no negative slack          setup +25.6 ps (func, SS),        r07
+setup and hold with OCV, both modes          no negative slack          setup +25.6 ps (func, SS),        r10
                                                                         hold +6.4 ps (FF)
-clock insertion delay, ``clk_core``          at most 350 ps             261.3 ps at SS, 164.2 ps at FF    r07
-skew over flops and SRAM clock pins          at most 80 ps              59.5 ps at SS, 36.0 ps at FF e    r07
-worst hold slack at a macro input            no negative slack          21.0 ps e                         r07
-static IR drop                               at most 2% per rail        1.26% VDD, 1.24% VSS e            r07
-power on the workload, TT                    none                       155.2 mW e                        r07
-die area                                     48,000 to 48,400 um2       48,334 um2 (250.02 x 193.32 um)   r07
-DRC and LVS                                  no class of error beyond   pass, 3 of 3 and 7 of 7 items     r07
+clock insertion delay, ``clk_core``          at most 350 ps             261.3 ps at SS, 164.2 ps at FF    r10
+skew over flops and SRAM clock pins          at most 80 ps              59.5 ps at SS, 36.0 ps at FF e    r10
+worst hold slack at a macro input            no negative slack          21.0 ps e                         r10
+static IR drop                               at most 2% per rail        1.26% VDD, 1.24% VSS e            r10
+power on the workload, TT                    none                       155.2 mW e                        r10
+die area                                     48,000 to 48,400 um2       48,334 um2 (250.02 x 193.32 um)   r10
+DRC and LVS                                  no class of error beyond   pass, 3 of 3 and 7 of 7 items     r10
                                              a stock block's
-half-to-quarter turnaround                   at most 8 cycles           5 cycles at every PU size         r08 (bench)
-16 x 16 PU with four lanes                   at most 304 cycles         295 cycles, RTL and final netlist r08 (bench)
-SLVT share of cells                          at most 32%                23.9%                             r08 (own)
-hold buffers                                 under 10% of cell area     2.5%                              r08 (own)
+half-to-quarter turnaround                   at most 8 cycles           5 cycles at every PU size         r10 (bench)
+16 x 16 PU with four lanes                   at most 304 cycles         295 cycles, RTL and final netlist r10 (bench)
+SLVT share of cells                          at most 32%                23.9%                             r10 (own)
+hold buffers                                 under 10% of cell area     2.5%                              r10 (own)
 ===========================================  =========================  ================================  =============
-
-The r07 figures were measured on the same layout as r08.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-- The block is not signed off. Every miss stands in the pending list with its figure and cause.
+- The sign-off command's own notes in r10 and r11 say what it left out: the ``rtl`` check compares with ``scan_en``
+  = 0 and rests 1,431 of 43,718 compare points on 20,000 random cycles rather than a proof, and the ``faults`` check
+  had nothing to judge, since no planted fault is listed.
 - The macros' views are typical-only. Their arcs carry a 10% derate, and every figure that rests on them is an
   estimate, among them each arrival and slack at a macro pin, the clock skew, the power, the drop and the block's
   Liberty views.
@@ -74,17 +80,17 @@ Known limitations
   final motion (*Tekapo-FME interface*, Result link).
 - In functional mode the control clock period must stay above four core periods, so ``clk_core`` must not run below
   1.0 GHz while ``clk_ctl`` runs at 250 MHz.
-- DRC is judged on a sample of windows, 104 of the die's 520 in r07, and the 73,555 markers in 15 rules that stock
+- DRC is judged on a sample of windows, 104 of the die's 520 in r10, and the 73,555 markers in 15 rules that stock
   blocks break too are not judged. The kit has no antenna rules and no LVS deck, so LVS traces the GDS's metal to the
   cells' pins and extracts no device. The macros are black boxes in both.
 
 Open items
 ~~~~~~~~~~
 
-- Four of the 50 mutants of the latest draw survive while both bars pass, which is the pending list's one row. Bit 62
-  of the collocated word is proved equal to the design at the outputs. For the half-stage predictor index bit and the
-  vertical-filter valid held high in lanes 2 and 3, analysis finds no input sequence that reaches the outputs, and the
-  equivalence proofs ended undecided after 900 s each. The collocated buffer's first write after a core reset, a
-  survivor of r05, is now caught by the core reset run.
-- The release run itself, ``make signoff`` and the release bars on a clean checkout of the release commit, is named in
-  the README once it has been made.
+- Three of the 50 mutants of the latest draw survive while both bars pass, which is the pending list's one row, a
+  row of the project's own that the sign-off command does not judge: the half-stage predictor index bit and the
+  vertical-filter valid held high in lanes 2 and 3. Analysis finds no input sequence that carries them to the
+  outputs, and four attempts neither killed nor proved them: directed bench runs, two equivalence proofs with 15 min
+  budgets, and the coupled proof with three hours each, where the half-stage bit had no answer after 1 h 24 min and
+  the lane proofs were still running when these notes were written. Bit 62 of the collocated word, a fourth survivor,
+  is proved equal to the design at the outputs. None of them changes what the chip level sees.
