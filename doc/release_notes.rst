@@ -91,6 +91,6 @@ Open items
   row of the project's own that the sign-off command does not judge: the half-stage predictor index bit and the
   vertical-filter valid held high in lanes 2 and 3. Analysis finds no input sequence that carries them to the
   outputs, and four attempts neither killed nor proved them: directed bench runs, two equivalence proofs with 15 min
-  budgets, and the coupled proof with three hours each, where the half-stage bit had no answer after 1 h 24 min and
-  the lane proofs were still running when these notes were written. Bit 62 of the collocated word, a fourth survivor,
+  budgets, and the coupled proof with three hours each, which ended without an answer after 1 h 24 min and 1 h 52 min,
+  the equivalence tool finding no relation between the registers. Bit 62 of the collocated word, a fourth survivor,
   is proved equal to the design at the outputs. None of them changes what the chip level sees.

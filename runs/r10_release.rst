@@ -183,7 +183,12 @@ RTL:
 .. code-block:: text
 
    rate_half_index_bit8  no answer after 1 h 24 min: the tool found no relation between the registers
-   lane2_valid_stuck     running when this record was written; its budget ends at 07:34 UTC
-   lane3_valid_stuck     running when this record was written; its budget ends at 07:34 UTC
+   lane2_valid_stuck     no answer after 1 h 52 min (6,725 s): the search for a relation between the registers
+                         used up its share of the budget without finding one
+   lane3_valid_stuck     no answer after 1 h 52 min (6,718 s), the same way
 
-The equivalence tool's own lines stand in ``tools/logs/mutant_proofs.txt``.
+``make mutant-proofs-long`` failed, as it must on any verdict but a proof, after 1 h 52 min. None of the three proofs
+found a difference, and none proved the designs equal, so the survivors stay open in ``signoff/pending``. A longer
+budget is unlikely to help, since the tool gave up on the search for a register relation rather than on time alone;
+a proof would need a relation to be given to it, such as the invariant that the lane valid of lanes 2 and 3 is high
+whenever the SATD stage reads it. The equivalence tool's own lines stand in ``tools/logs/mutant_proofs.txt``.
