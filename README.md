@@ -59,8 +59,8 @@ Open:
   outputs; an equivalence proof from reset with registers chosen after reset and one with both designs powered up
   alike, both undecided when their 15 min budgets ran out; and the second of these with three hours each
   (`make mutant-proofs-long`), which ended without an answer after 1 h 24 min (the half-stage bit) and 1 h 52 min
-  (the lanes), the tool finding no relation between the registers. A fourth survivor, bit 62 of the collocated word (24), is proved equal to the design
-  at the outputs (`make mutant-proofs`).
+  (the lanes), the equivalence tool finding no relation between the registers. A fourth survivor, bit 62 of the
+  collocated word (24), is proved equal to the design at the outputs (`make mutant-proofs`).
 
 Weaknesses: the eleven bench runs take 15 s on an idle machine and up to 60 s on a loaded one, against the 40 s asked;
 the control port's reset safety needs the control period above four core periods; four lanes give about two passes
