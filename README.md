@@ -47,7 +47,7 @@ synthesis to GDS with scan, a fixed outline, the power grid sized from the drop 
 (`runs/r06_power_grid.rst`), 136 spare-cell clusters, clock tree, routing and the ECO round with its macro-input hold
 margin; the hand-off views with the committed LEF and Liberty, the per-macro clock report (`doc/macro_clock.rst`,
 generated in r10), the pin map and the integration notes; the figures of record (`runs/signoff.csv`, r09); the whole
-run and the release bars (r10, r11); CI (`.ci/run`, 11 min in a fresh clone of commit `b6954e0`); the project's own
+run and the release bars (r10, r11); CI (`.ci/run`, 9 min 41 s in a fresh clone of commit `712dde7`); the project's own
 checks (floorplan, outline and scan, equivalence, scan shift, four-state reset, clock and cell figures, the per-macro
 report, the view manifest, the pin map), each seen to fail on a broken input.
 
