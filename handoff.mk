@@ -1,4 +1,4 @@
-.PHONY: macro-clock-report macro-clock-report-bad
+.PHONY: macro-clock-report macro-clock-report-bad macro-clock-doc
 
 # Sign-off extracts in OpenROAD, from the DEF, since OpenROAD can't read the router's database. The hand-off SPEF
 # and the macro report take their parasitics the same way, one corner a session: the router's own extraction reads
@@ -34,7 +34,8 @@ views: $(VIEWS)/$(TOP).odb $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP)_func.sdc $(VIEWS)
 # per-macro clock arrival and slack from the final database, with sign-off's extraction
 MACRO_CLOCK ?= $(BUILD)/macro_clock
 MACRO_CLOCK_INPUT ?= $(LAYOUT)/final
-MACRO_CLOCK_OUTPUT ?= doc/macro_clock.rst
+MACRO_CLOCK_OUTPUT ?= $(MACRO_CLOCK)/macro_clock.rst
+MACRO_CLOCK_DOC ?= doc/macro_clock.rst
 MACRO_CLOCK_RUN ?= unrecorded
 MACRO_CLOCK_COMMIT ?= $(shell git rev-parse --short HEAD)
 
@@ -54,6 +55,12 @@ $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call macro_clock_s
 macro-clock-report: $(foreach mode,func shift,$(foreach corner,slow fast,$(MACRO_CLOCK)/$(mode)_$(corner).tsv))
 	REPORT_FOLDER=$(MACRO_CLOCK) REPORT_OUTPUT=$(MACRO_CLOCK_OUTPUT) \
 	REPORT_SOURCE="run $(MACRO_CLOCK_RUN), commit $(MACRO_CLOCK_COMMIT)" tclsh scripts/macro_clock_table.tcl
+
+# The report is written in the build folder. Only this target copies it into the documents, and only with the run
+# that made it named: make macro-clock-doc MACRO_CLOCK_RUN=r12
+macro-clock-doc: macro-clock-report
+	@if [ "$(MACRO_CLOCK_RUN)" = unrecorded ]; then echo "macro-clock-doc: name the run (MACRO_CLOCK_RUN=...)"; exit 1; fi
+	cp $(MACRO_CLOCK_OUTPUT) $(MACRO_CLOCK_DOC)
 
 # the report must fail on a macro clocked late through a slow cell, and on one left without a clock
 MACRO_CLOCK_MUTATIONS := late_clock no_clock

@@ -15,3 +15,14 @@ close $in
 define_process_corner -ext_model_index 0 $::env(FLOW_CORNER)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(FLOW_SPEF)
+
+# The writer dates the file. A fixed date line lets the same layout extract to the same bytes.
+set in [open $::env(FLOW_SPEF)]
+set text [read $in]
+close $in
+if {![regsub -line {^\*DATE .*$} $text {*DATE "Thu Jan  1 00:00:00 1970"} text]} {
+  error "extract: no *DATE line in $::env(FLOW_SPEF)"
+}
+set out [open $::env(FLOW_SPEF) w]
+puts -nonewline $out $text
+close $out

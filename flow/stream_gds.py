@@ -41,5 +41,7 @@ save = db.SaveLayoutOptions()
 save.format = "GDS2"
 save.select_cell(top.cell_index())
 save.write_context_info = False
+# no write date in the library and structure headers, so that the same DEF streams to the same bytes
+save.gds2_write_timestamps = False
 layout.write(gds, save)
 print(f"stream: {gds} written, top cell {top.name}, {len(placed)} cells placed")
