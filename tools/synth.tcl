@@ -44,8 +44,15 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-synthesize -effort medium
+# An ECO's synthesis builds its operators as the synthesis that the ECO starts from did (SYNTH_LIKE, that run's
+# choices.txt), so that the new netlist can be proved against the old layout.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort medium {*}$like
 report_results
+report_choices > $out/choices.txt
 report_checks -path_count 5 > $out/timing.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_design_area > $out/area.rpt
