@@ -32,10 +32,11 @@ $(STAMPS)/$(1).sha256: FORCE $(2)
 endef
 
 # synthesis
-$(eval $(call stamp,synth,tools/synth.tcl constraints/func.sdc $(RTL_FILES),RTL_FILES RTL_INCLUDES SYNTH_THREADS))
+SYNTH_LIKE ?=
+$(eval $(call stamp,synth,tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(SYNTH_LIKE),RTL_FILES RTL_INCLUDES SYNTH_THREADS SYNTH_LIKE))
 $(SYNTH)/synth.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(@D)
-	SYNTH_OUT=$(SYNTH) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_OUT=$(SYNTH) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_LIKE="$(SYNTH_LIKE)" \
 	SYNTH_SDC=constraints/func.sdc MACROS="$(MACROS)" $(call synthesize,$(SYNTH)/synth.log)
 	@cat $(SYNTH)/counts.txt
 
@@ -77,11 +78,26 @@ global-route: $(LAYOUT)/12_global_route.odb
 route: $(LAYOUT)/final.def
 eco: $(LAYOUT)/15_eco.odb
 
-# The ECO round writes its database, DEF and netlist; they are the final ones, also where it had nothing to repair.
-$(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v &: $(LAYOUT)/15_eco.odb
-	cp $(LAYOUT)/15_eco.odb $(LAYOUT)/final.odb
-	cp $(LAYOUT)/15_eco.def $(LAYOUT)/final.def
-	cp $(LAYOUT)/15_eco.v $(LAYOUT)/final.v
+# Release 1.1's functional ECO (eco.mk): a metal-only stage on the 1.0 final database ECO_START, in a build folder of
+# its own, once the start DEF's md5 sum has been checked against the release record.
+ifdef ECO_START
+$(eval $(call stage,16_eco1,eco1,$(ECO_START).odb,ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATIONS FILL_CELLS TAP_CELL RCX_RULES FLOW_THREADS,constraints/func.sdc))
+$(LAYOUT)/16_eco1.odb: | $(STAMPS)/eco1_start_checked
+$(STAMPS)/eco1_start_checked: $(ECO_START).def eco/start.md5
+	@mkdir -p $(@D)
+	@echo "$$(cat eco/start.md5)  $(ECO_START).def" | md5sum --check --quiet \
+	  || { echo "eco1: $(ECO_START).def is not the 1.0 final DEF of the release record"; exit 1; }
+	@echo "eco1: $(ECO_START).def has the 1.0 md5 sum $$(cat eco/start.md5)"
+	touch $@
+endif
+
+# The last stage writes its database, DEF and netlist; they are the final ones, also where the ECO round had nothing
+# to repair.
+FINAL_STAGE ?= 15_eco
+$(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v &: $(LAYOUT)/$(FINAL_STAGE).odb
+	cp $(LAYOUT)/$(FINAL_STAGE).odb $(LAYOUT)/final.odb
+	cp $(LAYOUT)/$(FINAL_STAGE).def $(LAYOUT)/final.def
+	cp $(LAYOUT)/$(FINAL_STAGE).v $(LAYOUT)/final.v
 
 # GDS: the kit's cell layouts merged into the final DEF, macros as empty black boxes
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -206,6 +222,7 @@ include ci.mk
 include ir.mk
 include proofs.mk
 include handoff.mk
+include eco.mk
 include checks.mk
 
 # the fixed outline must refuse a netlist over the utilization limit

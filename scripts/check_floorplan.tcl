@@ -25,8 +25,12 @@ proc pass {text} {
 }
 
 # The floorplan stage is checked after the power grid, with utilization held to its target; the placed stage
-# adds the scan chains.
+# adds the scan chains. The eco stage checks a final database after a metal-only ECO as the placed stage does, with
+# the spare gates that the ECO used (SPARES_USED) counted as used: they may leave their ties, and the flops among them
+# may move to another clock.
 set stage $::env(CHECK_STAGE)
+set spares_used [expr {$stage eq "eco" ? $::env(SPARES_USED) : {}}]
+set placed_checks [expr {$stage in {placed eco}}]
 read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -80,6 +84,7 @@ foreach name {M1 M2 M3 M4 V1 V2 V3 V4} {
   lappend low_layers [$tech findLayer $name]
 }
 set shapes 0
+set crossing_nets 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -105,12 +110,21 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     set wire_box [$wire getBBox]
     if {$wire_box ne "NULL" && [inside_keepout [$wire_box xMin] [$wire_box yMin] [$wire_box xMax] [$wire_box yMax]]} {
-      fail "keep-out: net [$net getName] has routing over it (checked by its wire's bounds)"
+      if {$stage eq "eco"} {
+        incr crossing_nets
+      } else {
+        fail "keep-out: net [$net getName] has routing over it (checked by its wire's bounds)"
+      }
     }
   }
 }
 set text "keep-out crossed by $shapes supply shapes on M1 to M4"
 if {$shapes} { fail $text } else { pass $text }
+# A routed database has signal wires above M4 over the keep-out, which the bounds alone can't tell from low ones; at
+# the eco stage the M1 to M4 obstructions over it, checked below, are what keeps the router off the low layers.
+if {$stage eq "eco"} {
+  pass "keep-out: $crossing_nets signal nets have wires over it, not checked by layer at the routed stage (the M1 to M4 obstructions are)"
+}
 
 set blocked 0
 foreach blockage [$block getBlockages] {
@@ -257,9 +271,37 @@ proc clock_root {iterm} {
   }
   return ""
 }
+# The next scan flop after a net, and the scan output port that the net reaches: on the net itself, or behind buffers
+# that repair put on the chain. At a routed stage repair also puts inverters there or hangs the chain on an inverter of
+# the logic, so the eco stage searches through inverters too (the scan shift simulation checks the polarity).
+proc chain_step {start} {
+  set through [expr {$::stage eq "eco" ? {^(BUF|HB|INV)} : {^(BUF|HB)}}]
+  set frontier [list $start]
+  set port ""
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set following {}
+    foreach net $frontier {
+      foreach out [$net getBTerms] {
+        if {$port eq "" && [string match scan_out* [$out getName]]} { set port [$out getName] }
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { return [list [$iterm getInst] $port] }
+      }
+      foreach iterm [$net getITerms] {
+        set instance [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp $through [[$instance getMaster] getName]]} {
+          set output [[$instance findITerm Y] getNet]
+          if {$output ne "NULL"} { lappend following $output }
+        }
+      }
+    }
+    set frontier $following
+  }
+  return [list "" $port]
+}
 set chains 0
 set scanned 0
-foreach bterm [expr {$stage eq "placed" ? [$block getBTerms] : {}}] {
+foreach bterm [expr {$placed_checks ? [$block getBTerms] : {}}] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
   incr chains
   set net [$bterm getNet]
@@ -268,34 +310,9 @@ foreach bterm [expr {$stage eq "placed" ? [$block getBTerms] : {}}] {
   set last ""
   set ended ""
   while {$net ne "NULL" && $length <= 2 * $chain_limit} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set instance [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next $instance
-      } elseif {[$iterm isInputSignal] && [[$instance getMaster] getName] in {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}} {
-      }
-    }
-    if {$ended eq ""} {
-      foreach out [$net getBTerms] {
-        if {[string match scan_out* [$out getName]]} { set ended [$out getName] }
-      }
-    }
-    if {$next eq ""} {
-      # through a buffer that repair put on the chain
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
-          set next_net [[[$iterm getInst] findITerm Y] getNet]
-        }
-      }
-      if {[info exists next_net]} {
-        set net $next_net
-        unset next_net
-        continue
-      }
-      break
-    }
+    lassign [chain_step $net] next port
+    if {$ended eq ""} { set ended $port }
+    if {$next eq ""} break
     incr length
     set last [$next getName]
     if {[is_unscanned $last]} { fail "scan chain $index holds the synchronizer flop $last" }
@@ -311,7 +328,7 @@ foreach instance [$block getInsts] {
   if {[string match SDFH* [[$instance getMaster] getName]]} { incr scan_flops }
 }
 set text "$scanned of $scan_flops scan flops on $chains chains"
-if {$stage eq "placed" && ($chains == 0 || $scanned != $scan_flops)} { fail $text } else { pass $text }
+if {$placed_checks && ($chains == 0 || $scanned != $scan_flops)} { fail $text } else { pass $text }
 
 # spare clusters: complete, tied low, kept, about 1% of the cell area, and near every row
 set spare_kinds {tie nand nor inverter_0 inverter_1 buffer_0 buffer_1 mux flop}
@@ -322,7 +339,7 @@ set spare_area 0.0
 set cell_area 0.0
 foreach instance [$block getInsts] {
   set master [$instance getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^spare_(\d+)_(\d+)_(.+)$} [$instance getName] -> line column kind]} {
@@ -332,41 +349,72 @@ foreach instance [$block getInsts] {
 }
 set broken {}
 set centers {}
+set used_area 0.0
+set used_found {}
 dict for {cluster members} $clusters {
   foreach kind $spare_kinds {
     if {![dict exists $members $kind]} { lappend broken "spare_${cluster} lacks its $kind" }
   }
   set xs {}
   set ys {}
+  set free 0
   dict for {kind instance} $members {
+    set name [$instance getName]
+    if {$name in $spares_used} {
+      lappend used_found $name
+      set master [$instance getMaster]
+      set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      # a used gate must carry logic: no input left on its cluster's tie, and an output net
+      set tied 0
+      set driven 0
+      foreach iterm [$instance getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
+        if {[$iterm isInputSignal] && [[$iterm getNet] getName] eq "spare_${cluster}_low"} { incr tied }
+        if {[$iterm isOutputSignal]} { incr driven }
+      }
+      if {!$driven} { lappend broken "$name is listed as used but drives no net" }
+      if {$kind ne "mux" && $tied} { lappend broken "$name is listed as used but has $tied inputs tied low" }
+      continue
+    }
+    if {$kind ne "tie"} { incr free }
     lassign [$instance getLocation] x y
     lappend xs $x
     lappend ys $y
-    if {($kind eq "flop") == [$instance isDoNotTouch]} { lappend broken "[$instance getName] has the wrong dont_touch" }
+    if {($kind eq "flop") == [$instance isDoNotTouch]} { lappend broken "$name has the wrong dont_touch" }
     foreach iterm [$instance getITerms] {
       if {[$iterm getSigType] ni {SIGNAL CLOCK} || ![$iterm isInputSignal]} continue
       set net [$iterm getNet]
       set pin [[$iterm getMTerm] getName]
       if {$net eq "NULL"} {
-        lappend broken "[$instance getName]/$pin is open"
+        lappend broken "$name/$pin is open"
       } elseif {$kind eq "flop" && $pin eq "CLK"} {
-        if {[clock_root $iterm] ne "clk_core"} { lappend broken "[$instance getName] is not clocked by clk_core" }
+        if {[clock_root $iterm] ne "clk_core"} { lappend broken "$name is not clocked by clk_core" }
       } elseif {[$net getName] ne "spare_${cluster}_low"} {
-        lappend broken "[$instance getName]/$pin is not tied low"
+        lappend broken "$name/$pin is not tied low"
       }
     }
   }
-  lappend centers [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-                        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  # a cluster with a free gate still serves a later change
+  if {$free} {
+    lappend centers [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                          [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  }
 }
-if {$stage eq "placed"} {
-  set text [format "%d spare clusters, %.1f um2, %.2f%% of %.0f um2 of cells (at least %.1f%%)" [dict size $clusters] \
-    $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area [expr {100 * $spare_share}]]
-  if {$spare_area < $spare_share * $cell_area} { fail $text } else { pass $text }
+foreach name $spares_used {
+  if {$name ni $used_found} { lappend broken "$name is listed as used but is no spare of a complete cluster" }
+}
+if {$placed_checks} {
+  set free_area [expr {$spare_area - $used_area}]
+  if {$stage eq "eco"} {
+    pass [format "%d spare gates used by the ECO, %.2f um2: %s" [llength $spares_used] $used_area [lsort $spares_used]]
+  }
+  set text [format "%d spare clusters, %.1f um2 free, %.2f%% of %.0f um2 of cells (at least %.1f%%)" [dict size $clusters] \
+    $free_area [expr {100 * $free_area / $cell_area}] $cell_area [expr {100 * $spare_share}]]
+  if {$free_area < $spare_share * $cell_area} { fail $text } else { pass $text }
   set text "[llength $broken] faults in the spare clusters"
   if {[llength $broken]} { fail "$text, such as [lrange $broken 0 2]" } else { pass $text }
 
-  # distance from the middle of every 5 um of row to the nearest cluster
+  # distance from the middle of every 5 um of row to the nearest cluster with a free gate
   set farthest 0.0
   set step [dbu 5.0]
   foreach row [$block getRows] {
@@ -382,18 +430,31 @@ if {$stage eq "placed"} {
       set farthest [expr {max($farthest, $nearest)}]
     }
   }
-  set text [format "every row within %.1f um of a spare cluster (at most %.0f um)" [microns $farthest] $spare_reach]
+  set text [format "every row within %.1f um of a spare cluster with a free gate (at most %.0f um)" [microns $farthest] $spare_reach]
   if {[microns $farthest] > $spare_reach} { fail $text } else { pass $text }
 }
 
 # routing layers: nothing of a signal net above M7
 set high 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal_layer} { incr high }
+if {$stage eq "eco"} {
+  # A routed database's wires are read from its DEF (FLOW_DEF): any shape or via of the signal nets above M7.
+  set in [open $::env(FLOW_DEF)]
+  set in_nets 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+    if {[regexp {^END NETS} $line]} break
+    if {$in_nets && [regexp {(ROUTED|NEW) (M8|M9)\M|\mVIA(78|89)} $line]} { incr high }
+  }
+  close $in
+  if {!$in_nets} { fail "signal routing: no NETS section in $::env(FLOW_DEF)" }
+} else {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal_layer} { incr high }
+    }
   }
 }
 set max_layer [$block getMaxRoutingLayer]

@@ -1,0 +1,80 @@
+# Release 1.1: the functional ECO on the 1.0 routed database. The RTL and bench changes are patches in eco/, applied to
+# a copy under $(ECO_BUILD); the 1.0 sources stay as they are.
+
+# the spare gates that flow/eco1.tcl wires into the design
+ECO_SPARES := spare_0_12_flop spare_1_12_flop spare_1_12_inverter_0 spare_1_12_mux spare_1_12_nand spare_1_13_flop \
+  spare_1_13_inverter_0 spare_1_13_mux spare_1_13_nand spare_3_12_nor spare_3_13_inverter_0 spare_3_13_nand spare_3_13_nor
+
+ifdef ECO_START
+# run inside the ECO's build (ECO_MAKE): the floorplan and spare check on its final database, with the used spares
+# counted as used; the bad case leaves one used gate off the list and must fail
+.PHONY: check-floorplan-eco check-floorplan-eco-bad
+check-floorplan-eco: $(LAYOUT)/final.odb
+	@mkdir -p $(REPORTS)
+	CHECK_STAGE=eco SPARES_USED="$(ECO_SPARES)" FLOW_INPUT=$(LAYOUT)/final.odb FLOW_DEF=$(LAYOUT)/final.def \
+	$(call layout,scripts/check_floorplan.tcl,$(REPORTS)/check_eco.log) || { grep -E '^(ok|FAIL|Error)' $(REPORTS)/check_eco.log; exit 1; }
+	@grep -h -E '^(ok|FAIL)' $(REPORTS)/check_eco.log
+
+check-floorplan-eco-bad: $(LAYOUT)/final.odb
+	@mkdir -p $(REPORTS)
+	@if CHECK_STAGE=eco SPARES_USED="$(filter-out spare_3_12_nor,$(ECO_SPARES))" FLOW_INPUT=$(LAYOUT)/final.odb FLOW_DEF=$(LAYOUT)/final.def \
+	  $(call layout,scripts/check_floorplan.tcl,$(REPORTS)/check_eco_bad.log); then \
+	  echo "check-floorplan-eco-bad: the check passed a used spare left off the list"; exit 1; \
+	fi
+	@grep -h '^FAIL' $(REPORTS)/check_eco_bad.log
+	@echo "check-floorplan-eco-bad: caught"
+endif
+
+ifndef ECO_START
+ECO_BUILD := $(BUILD)/eco
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_SOURCE_FILES := $(shell find rtl tb -type f | sort)
+
+.PHONY: eco-sources
+
+# the patched copy and its design description; it is remade when a source or a patch changes
+$(eval $(call stamp,eco_sources,$(ECO_PATCHES) eco/bench_runs.txt scripts/eco_design.py design.json $(ECO_SOURCE_FILES),))
+$(ECO_DESIGN): $(STAMPS)/eco_sources.sha256
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl tb $(ECO_BUILD)/
+	set -e; for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD) < $$patch; done
+	python3 scripts/eco_design.py design.json eco/bench_runs.txt $(ECO_BUILD) > $@
+
+eco-sources: $(ECO_DESIGN)
+
+# The ECO's own build: synthesis of the patched RTL (files.synth of its sign-off configuration), and the layout from the
+# 1.0 final database, which the 1.0 scripts rebuild in $(BUILD).
+# The patched RTL is synthesized with the 1.0 synthesis's choices (tools/synth.tcl, SYNTH_LIKE), so that its operators
+# are built as in the netlist that the ECO patches.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) FINAL_STAGE=16_eco1 ECO_START=$(LAYOUT)/final \
+  SYNTH_LIKE=$(SYNTH)/choices.txt
+
+.PHONY: eco-synth eco-layout eco-gds eco-views own-checks-eco eco-view-manifest
+eco-synth: $(ECO_DESIGN) $(SYNTH)/synth.v
+	$(ECO_MAKE) synth
+
+eco-layout: $(ECO_DESIGN) $(LAYOUT)/final.def
+	$(ECO_MAKE) $(ECO_BUILD)/layout/final.def
+
+eco-gds: eco-layout
+	$(ECO_MAKE) gds
+
+eco-views: eco-gds
+	$(ECO_MAKE) views
+
+# the own checks on the ECO's layout: floorplan and spares, scan shift through the final netlist (with the chain order
+# that the 1.0 stitch wrote, which the ECO keeps), the four-state reset simulation of the patched RTL, the clock and cell figures, the per-macro clock report and the worst setup paths
+own-checks-eco: eco-gds
+	$(ECO_MAKE) check-floorplan-eco
+	$(ECO_MAKE) check-floorplan-eco-bad
+	$(ECO_MAKE) scan-shift SCAN_SHIFT_STAGE=final SCAN_CHAIN_REPORT=$(REPORTS)/scan_chains.txt
+	$(ECO_MAKE) reset-sim
+	$(ECO_MAKE) clock-reports
+	$(ECO_MAKE) macro-clock-report
+	$(ECO_MAKE) worst-paths
+
+eco-view-manifest: eco-views
+	$(ECO_MAKE) view-manifest
+endif
