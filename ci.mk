@@ -1,10 +1,12 @@
 # continuous integration; `make ci` is the README's test command
 
 SIGNOFF_CONFIG := signoff/tekapo_fme.toml
+ECO_SIGNOFF_CONFIG := signoff/tekapo_fme_eco1.toml
 
-.PHONY: ci ci-model ci-front
+.PHONY: ci ci-model ci-front ci-front-eco ci-eco
 
-ci: ci-model ci-front ci-flow equivalence scan-shift reset-sim reset-sim-bad scan-shift-bad mutant-proofs mutant-proofs-bad
+ci: ci-model ci-front ci-flow equivalence scan-shift reset-sim reset-sim-bad scan-shift-bad mutant-proofs mutant-proofs-bad \
+  ci-front-eco ci-eco
 
 # reference model self-checks, and the committed vectors against a fresh generation
 ci-model:
@@ -14,6 +16,17 @@ ci-model:
 # lock, design description, testbench runs and mutants on the RTL
 ci-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front
+
+# the same on the ECO's patched copy (release 1.1)
+ci-front-eco: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front_eco
+
+# the 1.0 layout to its final database, the ECO on it, the floorplan and spare check on the ECO's layout and its bad
+# case, and the [frozen] comparison with the 1.0 database
+ci-eco: eco-layout
+	$(ECO_MAKE) check-floorplan-eco
+	$(ECO_MAKE) check-floorplan-eco-bad
+	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(BUILD)/signoff/frozen_eco
 
 # the whole sign-off from a clean checkout: layout to GDS, hand-off views, the sign-off command and the own checks
 .PHONY: signoff own-checks
@@ -34,7 +47,6 @@ own-checks: gds
 # two whole runs at 7 and 4 jobs ran out of it in their timing checks. Each run's last line must be SIGNOFF PASS.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
-ECO_SIGNOFF_CONFIG := signoff/tekapo_fme_eco1.toml
 ECO_SIGNOFF_FLAGS ?= --release
 SIGNOFF_RUNS := $(BUILD)/signoff
 signoff: gds views eco-views

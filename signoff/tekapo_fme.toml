@@ -139,6 +139,11 @@ reason = "reserved bits of the write-back and PU records, which the interface se
 committed = "views/tekapo_fme.lef"
 built = "build/views/tekapo_fme.lef"
 
+# named one by one, since views/ also holds release 1.1's Liberty (views/tekapo_fme_eco1_*.lib)
 [[rebuilt]]
-committed = "views/tekapo_fme_*.lib"
-built = "build/views/tekapo_fme_*.lib"
+committed = "views/tekapo_fme_slow.lib"
+built = "build/views/tekapo_fme_slow.lib"
+
+[[rebuilt]]
+committed = "views/tekapo_fme_fast.lib"
+built = "build/views/tekapo_fme_fast.lib"
