@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice before its RTL was written, each time against the requirements alone, by working concrete
-cases through it. Each row gives the failing case, its severity, the fix that the plan or this specification now holds,
+cases through it, and the control port's fix for release 1.1 once before its patch was written. Each row gives the failing case, its severity, the fix that the plan or this specification now holds,
 and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 First review
@@ -160,3 +160,70 @@ Second review
      - ``result_ready`` drives the next state of the result register directly, the one exception to registering every
        port at the pin. About 436 ps remain for that logic after the 380 ps budget and 25 ps uncertainty.
      - ``stalls`` with random ``result_ready``; port timing at sign-off
+
+Release 1.1 review: the control port at any clock ratio
+------------------------------------------------------
+
+The planned fix was reviewed before the patch, from the specification, the interface's Control port, Registers and
+Resets sections, and a short note of the fix with its state diagram: ``request`` no longer cleared by the control reset
+and dropped only while the front end sees the core's reset (a new two-flop synchronizer, ``u_core_reset_seen``), an
+``abandoned`` flag that keeps the completion of an access cut by a control reset from being acknowledged, and ``ID`` at
+0x464D4502. The review worked through a control reset at each cycle of a read and of a write, a core reset at each cycle
+of an access, both resets together, a request in the first cycle after each reset, each at core to control period ratios
+of 1:4.75, 1:1 and 5:1, with metastable samples resolving either way and resets of minimum width. It found the four
+faults below, then worked every remaining case through without a fifth. The bench runs are those of the ECO copy,
+``+test=control_port`` at each clock pair (core period / control period, in ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A core reset of about one control cycle in mid-access, at 1:4.75 or 1:1. The core leaves reset and takes the
+       still-high request again before the front end, which sees the core's reset two to three control cycles late,
+       drops it. The core then finishes a handshake that the front end no longer follows, and its late acknowledge
+       completes the next access: a write carried out twice after the reset, a read returning another access's data.
+     - high
+     - ``rst_core_n`` is held asserted for at least four ``clk_ctl`` cycles with ``clk_ctl`` running (*Tekapo-FME
+       interface*, Resets), so the front end drops its request while the core is still held in reset. A reset
+       handshake that holds the core's port in reset until the front end answers would lift the rule; it needs five more
+       flops than the spare clusters beside the port hold, and the rule is the usual minimum reset width.
+     - ``control_port`` at all four pairs: core resets of four control cycles (the minimum) and longer, at every cycle
+       of an access
+   * - E2
+     - Power-up with ``rst_core_n`` released within a control cycle, or with ``clk_ctl`` starting after it: the front
+       end never sees the core's reset, ``request`` stays unknown, and in silicon a power-up value of 1 makes the core
+       carry out a write from the unreset access registers.
+     - high
+     - At power-up both pins are held asserted together, with both clocks running, for at least four cycles of the
+       slower clock (*Tekapo-FME interface*, Resets).
+     - the four-state reset simulation of the ECO copy (both resets held for six control cycles: every output known);
+       every bench run starts so
+   * - E3
+     - A control reset asserted in the setup window of the edge that forwards an access. In the note, the access
+       registers loaded on the forward term that included the asynchronously asserted reset, so they could resolve to a
+       mix of the old and new address and data while ``request`` resolved to 1: a corrupted write that nobody asked for.
+     - high
+     - The access registers load on ``forward`` without the reset; only ``start`` (the request's rise and the clearing of
+       ``abandoned``) takes ``reset_ctl``. At that edge ``request`` may resolve either way, and either value starts a
+       consistent handshake on whole access registers.
+     - ``control_port``: a control reset at every cycle of a read and of a write (the simulator resolves each edge one
+       way; the fix is in the structure)
+   * - E4
+     - The host keeps ``ctl_req`` high through a control reset: the interrupted access finishes unacknowledged, and the
+       held request is then taken as a new one, so a read of an RC register or a write of a sticky ``STATUS`` bit takes
+       effect twice.
+     - medium
+     - The host is reset with the front end: ``ctl_req`` is 0 while ``rst_ctl_n`` is asserted, and a request that is 1
+       after the reset rises is a new access (*Tekapo-FME interface*, Resets).
+     - ``control_port``: the host drops ``ctl_req`` in each reset and raises the next access in the first cycle after it
+
+The review's smaller points are in the interface too: ``ctl_rdata`` is defined only while ``ctl_ack`` is 1, an access
+acknowledged around a core reset may have been carried out before it and cleared by it, and the access times are given
+at any ratio. ``ctl_ack`` stays the one output that is not a register's (the acknowledge gated by the control reset), as
+in 1.0.

@@ -50,10 +50,10 @@ Clocks
 asynchronous to it. Both enter on M5 at the middle of the south edge, ``clk_core`` at x = 125.0 um and ``clk_ctl`` 2 um
 east of it, and are timed as driven by a ``BUFx4_ASAP7_75t_R``. The block's tree starts at the pin.
 
-In functional mode the control clock period must stay above four core periods (3.37 ns at 1.188 GHz). With ``clk_ctl``
-at 250 MHz, ``clk_core`` must therefore not run below 1.0 GHz, and a chip that slows the core clock must slow the
-control clock with it. With a faster control clock, the acknowledge of an access that a control reset interrupted can
-arrive late enough to be taken for the next access's (*Tekapo-FME interface*, Control port).
+The control port works with ``clk_core`` at any frequency from 50 MHz to 1.188 GHz and ``clk_ctl`` at any frequency from
+25 MHz to 250 MHz, in any ratio and phase, so a chip may run the core clock from its reference clock until the PLL
+locks, or slow it for a lower resolution, while the control bus stays at 250 MHz (*Tekapo-FME interface*, Control
+port). Timing is signed off at 1.188 GHz and 250 MHz; slower clocks only add slack.
 
 The tree of ``clk_core`` reaches 14,052 flops and the 17 macro clock pins. Insertion delay is the latest arrival at any
 of them, and skew the spread from the earliest to the latest, with the macro clock pins included. Both are read in func
@@ -80,6 +80,10 @@ running with its configuration. Both resets are asynchronous on assertion and sy
 reaches its logic two to three cycles of its clock after the pin is released. From the cycle in which a reset is
 asserted, every ready and valid that the block drives in that domain is 0, so no transfer is taken while the logic
 behind a port is in reset.
+
+The chip holds ``rst_core_n`` asserted for at least four ``clk_ctl`` cycles with ``clk_ctl`` running, and at power-up
+holds both pins asserted together, with both clocks running, for at least four cycles of the slower clock. The control
+bus master is reset with ``rst_ctl_n`` and keeps ``ctl_req`` at 0 while it is asserted (*Tekapo-FME interface*, Resets).
 
 Port timing
 -----------

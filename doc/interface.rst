@@ -198,12 +198,15 @@ Control port
 
 The control port is a four-phase request/acknowledge port on ``clk_ctl``. The host sets ``ctl_write``, ``ctl_addr`` and
 ``ctl_wdata`` and raises ``ctl_req``. It holds them until ``ctl_ack`` is 1. The block then has completed the access, and for a
-read ``ctl_rdata`` holds the data. The host lowers ``ctl_req``, and the block lowers ``ctl_ack``. A new request may be raised
-once ``ctl_ack`` is 0. The block takes a new request only after its previous access has completed on the core side, so
-a request made right after ``ctl_ack`` falls may wait a few control cycles. An access takes about six control cycles and
-three core cycles. The front end relies on the control period being more than four core periods: with a faster control
-clock, the acknowledge of an access that a control reset interrupted can arrive late enough to be taken for the next
-access's.
+read ``ctl_rdata`` holds the data; ``ctl_rdata`` is defined only while ``ctl_ack`` is 1. The host lowers ``ctl_req``, and the
+block lowers ``ctl_ack``. A new request may be raised once ``ctl_ack`` is 0. The block takes a new request only after its
+previous access has completed on the core side, so a request made right after ``ctl_ack`` falls may wait a few cycles.
+
+The port is correct for ``clk_core`` at any frequency from 50 MHz to 1.188 GHz and ``clk_ctl`` at any frequency from
+25 MHz to 250 MHz, in any ratio and phase. An access takes two to three control cycles to reach the core, three to four
+core cycles there, and two to three control cycles back. The request crosses to the core and the acknowledge back
+through two-flop synchronizers, and the front end raises a new request only after the core has lowered its acknowledge
+for the previous one, so no acknowledge can be taken for another access's, whatever the two clocks.
 
 Registers
 ---------
@@ -214,7 +217,7 @@ a write there is ignored and a read returns 0.
 ======  ====================  ======  ============================================================
 Addr    Name                  Access  Content
 ======  ====================  ======  ============================================================
-0x00    ``ID``                RO      0x464D4501
+0x00    ``ID``                RO      0x464D4502 (release 1.0: 0x464D4501)
 0x01    ``STATUS``            RW1C    bit 0: write to bank 0 dropped; bit 1: write to bank 1 dropped;
                                       bit 2: write-back dropped; bits 0 to 2 are sticky and cleared by
                                       writing 1. Bits 4 and 5 (RO): bank 0 and bank 1 in use. Bit 8 (RO):
@@ -277,11 +280,19 @@ after the core leaves reset, and the access is carried out then.
 
 ``rst_ctl_n`` resets the control front end alone. The core keeps running, and its configuration, status and performance
 registers keep their values. An access in progress when it is asserted may be carried out in the core or not, and is not
-acknowledged. ``ctl_ack`` is 0 while ``rst_ctl_n`` is asserted. A request raised in the first cycle after the reset ends is
-carried out normally, after the core has finished any access that the reset interrupted.
+acknowledged. ``ctl_ack`` is 0 while ``rst_ctl_n`` is asserted. The host is reset with the front end: ``ctl_req`` is 0 while
+``rst_ctl_n`` is asserted, and a request that is 1 after ``rst_ctl_n`` rises is a new access. A request raised in the first
+cycle after the reset ends is carried out normally, once, after the core has finished any access that the reset
+interrupted.
+
+An access that the core carried out just before a core reset may be acknowledged while the core is in reset or after it;
+its effect is then cleared by the reset like every other register value. A request still waiting when the core reset
+ends is carried out after it and acknowledged.
 
 Both resets are asynchronous on assertion and synchronized on release. Each reaches its logic two to three cycles of its
-clock after the pin is released.
+clock after the pin is released. ``rst_core_n`` is held asserted for at least four ``clk_ctl`` cycles with ``clk_ctl``
+running, since the front end must see the core's reset before the core leaves it. At power-up both pins are held
+asserted together, with both clocks running, for at least four cycles of the slower clock.
 
 Scan
 ----
