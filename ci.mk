@@ -21,11 +21,12 @@ ci-front:
 ci-front-eco: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front_eco
 
-# the 1.0 layout to its final database, the ECO on it, the floorplan and spare check on the ECO's layout and its bad
-# case, and the [frozen] comparison with the 1.0 database
+# the 1.0 layout to its final database, the ECO on it, the floorplan and spare check on the ECO's layout, the check
+# that only the touched nets were rerouted, each with its bad case, and the [frozen] comparison with the 1.0 database
 ci-eco: eco-layout
 	$(ECO_MAKE) check-floorplan-eco
 	$(ECO_MAKE) check-floorplan-eco-bad
+	$(MAKE) eco-route-diff eco-route-diff-bad
 	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(BUILD)/signoff/frozen_eco
 
 # the whole sign-off from a clean checkout: layout to GDS, hand-off views, the sign-off command and the own checks

@@ -51,7 +51,7 @@ eco-sources: $(ECO_DESIGN)
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) FINAL_STAGE=16_eco1 ECO_START=$(LAYOUT)/final \
   SYNTH_LIKE=$(SYNTH)/choices.txt
 
-.PHONY: eco-synth eco-layout eco-gds eco-views own-checks-eco eco-view-manifest
+.PHONY: eco-synth eco-layout eco-gds eco-views own-checks-eco eco-view-manifest eco-route-diff eco-route-diff-bad
 eco-synth: $(ECO_DESIGN) $(SYNTH)/synth.v
 	$(ECO_MAKE) synth
 
@@ -69,11 +69,32 @@ eco-views: eco-gds
 own-checks-eco: eco-gds
 	$(ECO_MAKE) check-floorplan-eco
 	$(ECO_MAKE) check-floorplan-eco-bad
+	$(MAKE) eco-route-diff
+	$(MAKE) eco-route-diff-bad
 	$(ECO_MAKE) scan-shift SCAN_SHIFT_STAGE=final SCAN_CHAIN_REPORT=$(REPORTS)/scan_chains.txt
 	$(ECO_MAKE) reset-sim
 	$(ECO_MAKE) clock-reports
 	$(ECO_MAKE) macro-clock-report
 	$(ECO_MAKE) worst-paths
+
+# what the ECO's router moved: every net whose wiring differs from the 1.0 final DEF, with its layers; only the nets
+# that flow/eco1.tcl touched may differ. The bad case shifts one via of a net that the ECO did not touch.
+ECO_ROUTE_DIFF := $(ECO_BUILD)/reports/route_diff.txt
+eco-route-diff: eco-layout
+	@mkdir -p $(dir $(ECO_ROUTE_DIFF))
+	python3 scripts/route_diff.py $(LAYOUT)/final.def $(ECO_BUILD)/layout/final.def --expect $(ECO_BUILD)/layout/16_eco1.log \
+	  > $(ECO_ROUTE_DIFF) || { tail -n 3 $(ECO_ROUTE_DIFF); exit 1; }
+	@tail -n 2 $(ECO_ROUTE_DIFF)
+
+eco-route-diff-bad: eco-layout
+	@mkdir -p $(ECO_BUILD)/route_diff_bad
+	@awk 'BEGIN {done = 0} /^    - _000001_ / {inside = 1} inside && !done && /NEW M2 .* VIA23/ {sub(/\( [0-9]+ /, "( 1 "); done = 1} {print}' \
+	  $(ECO_BUILD)/layout/final.def > $(ECO_BUILD)/route_diff_bad/moved.def
+	@if python3 scripts/route_diff.py $(LAYOUT)/final.def $(ECO_BUILD)/route_diff_bad/moved.def \
+	  --expect $(ECO_BUILD)/layout/16_eco1.log > $(ECO_BUILD)/route_diff_bad/report.txt; then \
+	  echo "eco-route-diff-bad: a moved wire of an untouched net passed"; exit 1; fi
+	@grep '^FAIL' $(ECO_BUILD)/route_diff_bad/report.txt
+	@echo "eco-route-diff-bad: caught"
 
 eco-view-manifest: eco-views
 	$(ECO_MAKE) view-manifest
