@@ -43,24 +43,30 @@ own-checks: gds
 	$(MAKE) view-manifest-bad
 	$(MAKE) pin-map-bad
 
-# Both configurations side by side with SIGNOFF_JOBS jobs each: 1.0 as it was released, and the ECO under the release
-# bars (ECO_SIGNOFF_FLAGS), which serve as its whole run. The used memory is sampled every 30 s while they run, since
-# two whole runs at 7 and 4 jobs ran out of it in their timing checks. Each run's last line must be SIGNOFF PASS.
+# Both configurations side by side: the ECO under the release bars (ECO_SIGNOFF_FLAGS), which serve as its whole run,
+# and 1.0 as it was released, started SIGNOFF_STAGGER seconds later so that the two runs' timing checks do not meet.
+# Two whole runs at 7 and 4 jobs ran out of memory in their timing checks; one configuration's checks without rtl
+# took about 21 GB at four jobs (r12), and two jobs each leave one job beside the long rtl check. The used memory is
+# sampled every 30 s while they run. Each run's last line must be SIGNOFF PASS.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 2
+SIGNOFF_STAGGER ?= 600
 ECO_SIGNOFF_FLAGS ?= --release
 SIGNOFF_RUNS := $(BUILD)/signoff
 signoff: gds views eco-views
 	@mkdir -p $(SIGNOFF_RUNS)
-	@echo "signoff: both configurations from $$(date -u +%H:%M:%S) UTC, $(SIGNOFF_JOBS) jobs each"
+	@echo "signoff: the ECO from $$(date -u +%H:%M:%S) UTC, 1.0 $(SIGNOFF_STAGGER) s later, $(SIGNOFF_JOBS) jobs each"
 	@( while sleep 30; do echo "$$(date -u +%H:%M:%S) $$(free -m | awk '/^Mem:/ {print $$3}')"; done ) > $(SIGNOFF_RUNS)/memory.log & sampler=$$!; \
-	( signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(TOP) \
-	    > $(SIGNOFF_RUNS)/$(TOP).log 2>&1; echo $$? > $(SIGNOFF_RUNS)/$(TOP).status ) & first=$$!; \
 	( signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(TOP)_eco1 \
-	    > $(SIGNOFF_RUNS)/$(TOP)_eco1.log 2>&1; echo $$? > $(SIGNOFF_RUNS)/$(TOP)_eco1.status ) & second=$$!; \
+	    > $(SIGNOFF_RUNS)/$(TOP)_eco1.log 2>&1; echo $$? > $(SIGNOFF_RUNS)/$(TOP)_eco1.status; \
+	  echo "signoff: $(TOP)_eco1 ended at $$(date -u +%H:%M:%S) UTC" ) & first=$$!; \
+	( sleep $(SIGNOFF_STAGGER); echo "signoff: $(TOP) from $$(date -u +%H:%M:%S) UTC"; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(TOP) \
+	    > $(SIGNOFF_RUNS)/$(TOP).log 2>&1; echo $$? > $(SIGNOFF_RUNS)/$(TOP).status; \
+	  echo "signoff: $(TOP) ended at $$(date -u +%H:%M:%S) UTC" ) & second=$$!; \
 	wait $$first $$second; kill $$sampler; \
-	echo "signoff: both ended at $$(date -u +%H:%M:%S) UTC; peak used memory $$(sort -k2 -n $(SIGNOFF_RUNS)/memory.log | tail -n 1 | cut -d' ' -f2) MB"; \
-	status=0; for run in $(TOP) $(TOP)_eco1; do \
+	echo "signoff: peak used memory $$(sort -k2 -n $(SIGNOFF_RUNS)/memory.log | tail -n 1 | cut -d' ' -f2) MB"; \
+	status=0; for run in $(TOP)_eco1 $(TOP); do \
 	  tail -n 1 $(SIGNOFF_RUNS)/$$run.log; \
 	  tail -n 1 $(SIGNOFF_RUNS)/$$run.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; exit $$status

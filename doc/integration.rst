@@ -10,6 +10,12 @@ report and the pin map, on a clean checkout of the release commit ``511269f`` (R
 second power grid and the spare-cell clusters. Release 1.0 is signed off: r10 and the release bars of run r11 both
 printed SIGNOFF PASS. Its open items are listed at the end.
 
+Release 1.1 is a metal-only functional ECO of that database (*Tekapo-FME release notes*, Release 1.1). It keeps the
+outline, pins, LEF, placement, clock tree (but for three spare flops moved to ``clk_ctl``) and supply grid of 1.0,
+and changes the control port's handshake and the ``ID`` value. Its figures come from run r12 on the ECO's layout; where
+these notes give a 1.0 figure, r12 measured the same within the rounding shown unless a sentence says otherwise, and
+the ECO's per-macro report is *Macro clock arrival and slack* of release 1.1. Its release run is recorded in *Runs*.
+
 Outline and pins
 ----------------
 
@@ -151,8 +157,10 @@ Spare cells
 
 136 clusters of spare gates are spread over the core for metal-only ECOs, one for each tile of a 14 x 11 grid that
 holds rows, at a pitch of 17.6 um across and 17.2 um up. They take 122.9 um2, 1.03% of the 11,963 um2 of placed
-cells, and every row lies within 12.3 um of a cluster (r10). Each cluster sits on the row place nearest its tile's
-centre and holds:
+cells, and every row lies within 12.3 um of a cluster (r10). Release 1.1 uses 13 gates of five clusters beside the
+control port and the register file (1.75 um2); 121.2 um2 stay free, 0.97% of the cell area, and every row is still
+within 12.3 um of a cluster with a free gate (r12). Each cluster sits on the row place nearest its tile's centre and
+holds:
 
 ==========================  =====  ==================================================================
 Cell                        Count  Use
@@ -202,7 +210,8 @@ Scan
 Test mode shifts at 200 MHz with ``scan_en`` = 1. The layout flow stitches 14,031 flops into 36 chains by location:
 ``scan_in[0]`` to ``scan_in[34]`` on ``clk_core``, of up to 398 flops each, and ``scan_in[35]`` on ``clk_ctl``, of 118
 flops (r10). No chain has a lockup latch. The reset synchronizers' flops, the first stages of the request and
-acknowledge synchronizers and the spare flops are on no chain. The chain order is written to the flow's scan chain
+acknowledge synchronizers and the spare flops are on no chain; so are the three spare flops that release 1.1 uses
+(the core-reset synchronizer of the control port and its ``abandoned`` register), which scan therefore does not test. The chain order is written to the flow's scan chain
 report (``build/reports/scan_chains.txt``) and is fixed by the final netlist.
 
 Partners

@@ -1,6 +1,118 @@
 Tekapo-FME release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of release 1.0 in metal only. It lifts the one restriction of 1.0 that a chip could
+not live with: the control port is now correct for ``clk_core`` at any frequency from 50 MHz to 1.188 GHz and
+``clk_ctl`` at any frequency from 25 MHz to 250 MHz, in any ratio and phase, so the core clock may run from the
+reference clock until the PLL locks, or slow down for a lower resolution, while the control bus stays at 250 MHz.
+``ID`` reads 0x464D4502, so that software can tell 1.1 from 1.0 (0x464D4501). Release 1.0 stays exactly buildable:
+its RTL, scripts and sign-off configuration are unchanged, and ``make`` rebuilds its final DEF with the md5 sum of its
+release record before the ECO starts from it.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+In 1.0 a control reset cleared the front end's request while the core might already have taken it. The core then
+finished that access and raised its acknowledge late, and with a slow core clock or a fast control clock the late
+acknowledge could complete the next access before the core had carried it out. In 1.1 (*Tekapo-FME interface*,
+Control port and Resets; *Design review*, release 1.1):
+
+- the control reset no longer cuts the handshake short: the access in flight finishes in the core and is not
+  acknowledged (a new ``abandoned`` register), and no new access starts during the reset;
+- the front end drops its request only while it sees the core's reset, through a new two-flop synchronizer of the
+  core reset on ``clk_ctl`` (``u_core_reset_seen``);
+- ``ID`` reads 0x464D4502.
+
+The RTL stays frozen; the change is a patch (``eco/rtl.patch``) applied to a copy in ``build/eco``, with the bench's
+new runs (``eco/bench.patch``). A review of the fix before the patch found four faults (E1 to E4), each fixed and
+covered by a bench run; two of the fixes are rules for the chip: ``rst_core_n`` is held for at least four ``clk_ctl``
+cycles with ``clk_ctl`` running, and the control bus master keeps ``ctl_req`` at 0 while ``rst_ctl_n`` is asserted
+(*Tekapo-FME integration notes*, Resets).
+
+The ECO
+~~~~~~~
+
+``flow/eco1.tcl`` builds the patched function on the 1.0 routed database from spare gates and 1.0 nets, moves three
+spare flops from the ``clk_core`` tree to ``clk_ctl`` leaves beside the port, and reroutes the touched nets. No cell is
+added, removed, moved or resized, and fill and taps stay as they were; the sign-off command's ``[frozen]`` check
+compares the ECO's layout with the 1.0 final DEF and passes (r12).
+
+================================  ==============================================================================
+Spare cluster                     Gates used, and what they carry
+================================  ==============================================================================
+``spare_1_13`` (239.7, 27.8 um)   flop: first stage of ``u_core_reset_seen`` (now on ``clknet_leaf_8_clk_ctl``);
+                                  inverter_0: between the stages; nand: ``abandoned``'s next state; mux (AO22):
+                                  ``complete & ~abandoned`` into the acknowledge
+``spare_1_12`` (226.1, 28.1 um)   flop: second stage of ``u_core_reset_seen`` (``clknet_leaf_0_clk_ctl``); nand and
+                                  inverter_0: ``start = forward & ~reset_ctl``; mux (AO22): ``~abandoned | forward``
+``spare_0_12`` (226.2, 10.5 um)   flop: ``abandoned`` (``clknet_leaf_1_clk_ctl``)
+``spare_3_13`` (239.7, 61.8 um)   nor and inverter_0: ``access_strobe & (access_address == 0x00)``; nand: read data
+                                  bit 1 set there
+``spare_3_12`` (221.9, 61.8 um)   nor: read data bit 0 cleared there
+================================  ==============================================================================
+
+Thirteen gates of five clusters are used (1.75 um2); 121.2 um2 of spares stay free, 0.97% of the cell area, with every
+row within 12.3 um of a cluster that has a free gate (own floorplan and spare check, r12). The router rewired 35 nets,
+the 22 of 1.0 that the patch touched and the 13 that it created, and moved no other wire (``make eco-route-diff``).
+Their new wiring uses M1 to M7 and the vias between them (M5 on 15 nets, M6 on 6, M7 on 2); M8 and M9, the supply
+mesh, are untouched, which ``[frozen]`` checks. The three flops are not on a scan chain: scan does not test
+``u_core_reset_seen`` or ``abandoned``, nor their paths into ``request`` and ``acknowledge``, nor the ID select; the
+36 chains and their 14,031 flops are those of 1.0, and the scan shift check passes through them on the ECO's netlist.
+
+The patched RTL is synthesized with the 1.0 synthesis's choices, so that its operators are built as in the netlist
+that the ECO patches (*Tools*, in ``tools/README.rst``); that synthesis is the ECO's ``files.synth``, and the sign-off
+equivalence check proves the ECO's final netlist against it.
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's figures come from run r12, the sign-off command on the ECO's layout at commit ``7a4e9a1`` (every check but
+``rtl``, the figures of record written to ``runs/signoff.csv``) and the own checks on the same build; 1.0's from its
+release run r10 (commit ``511269f``). Estimates are marked e.
+
+===========================================  =========================  ====================  ====================
+Figure                                       Specification              1.0 (r10)             1.1 (r12)
+===========================================  =========================  ====================  ====================
+setup, func, SS / TT / FF                    no negative slack          +25.6 / +143.7 /      +23.6 / +143.3 /
+                                                                        +206.2 ps             +206.3 ps
+hold, SS / TT / FF                           no negative slack          +25.0 / +15.0 /       +25.0 / +14.8 /
+                                                                        +6.4 ps               +6.5 ps
+clock insertion, ``clk_core``, SS / FF       at most 350 ps             261.3 / 164.2 ps      261.3 / 164.2 ps
+skew over flops and SRAM pins, SS / FF       at most 80 ps              59.5 / 36.0 ps e      59.5 / 36.0 ps e
+worst hold slack at a macro input            no negative slack          21.0 ps e             21.0 ps e
+static IR drop, VDD                          at most 2% per rail        1.26% e               1.26% e
+power on the workload, TT                    none                       155.2 mW e            155.2 mW e
+die area                                     48,000 to 48,400 um2       48,334 um2            48,334 um2
+cells added, removed, resized, moved         0 each (metal-only ECO)    n/a                   0, 0, 0, 0
+nets rerouted                                none                       n/a                   35
+16 x 16 PU, four lanes                       at most 304 cycles         295                   295
+half-to-quarter turnaround                   at most 8 cycles           5                     5
+bench runs together                          under 40 s                 15 s idle             26.3 s under load
+===========================================  =========================  ====================  ====================
+
+Limitation removed
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0 required the control clock to stay fast enough against the core clock, so that ``clk_core`` could not
+drop below 1.0 GHz with ``clk_ctl`` at 250 MHz. Release 1.1 removes that rule. The new control-port bench runs, at
+0.8417 / 4.0 ns, 4.0 / 4.0 ns with a phase offset, 20.0 / 4.0 ns and 0.8417 / 40.0 ns (core period / control
+period), pass on 1.1. With the 1.0 control port planted back into the 1.1 copy (the sign-off command's ``faults``
+check), the 4.0 / 4.0 and 20.0 / 4.0 ns runs fail: the acknowledge of an access that a control reset cut short is
+taken for the next access's, and an ID read returns the interrupted access's data. The 0.8417 / 4.0 and 0.8417 / 40.0
+ns runs pass on 1.0 too, since those pairs lie inside 1.0's own rule.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The release run of 1.1 (``make signoff`` on a clean checkout of the release commit, with the ECO's configuration
+  under ``--release``) and its record; see the README for its state.
+- The three surviving mutants of 1.0 survive in the ECO copy's draw too (``signoff/pending``, the project's own row).
+- Every limitation of 1.0 below stands, apart from the clock rule that 1.1 removes.
+
+
 Release 1.0
 -----------
 
@@ -78,8 +190,6 @@ Known limitations
   count and throughput).
 - The predictor vector and index in each result are estimates, and mode decision must derive the list again from
   final motion (*Tekapo-FME interface*, Result link).
-- In functional mode the control clock period must stay above four core periods, so ``clk_core`` must not run below
-  1.0 GHz while ``clk_ctl`` runs at 250 MHz.
 - DRC is judged on a sample of windows, 104 of the die's 520 in r10, and the 73,555 markers in 15 rules that stock
   blocks break too are not judged. The kit has no antenna rules and no LVS deck, so LVS traces the GDS's metal to the
   cells' pins and extracts no device. The macros are black boxes in both.

@@ -10,71 +10,91 @@ block, `tekapo_fme`, in ASAP7 at 1.188 GHz, with 17 SRAM macros and four interpo
 
 ## Status
 
-Release 1.0 is commit `511269f` (RTL `f252b44`), signed off. On one clean checkout of it with an empty build folder,
-`make signoff` (run r10) rebuilt the layout and every hand-off view and printed `SIGNOFF PASS tekapo_fme: 30 passed;
-not applicable: frozen, antenna, levels, faults`, then passed the project's own checks; the release bars,
-`signoff run signoff/tekapo_fme.toml --release` (run r11), printed the same verdict on the same build. The record of
-both, with the verdict lines, the time each took and the size and sha256 of every view, is
-`runs/r10_release.rst`. One row of the project's own stays in `signoff/pending`, outside the sign-off items: three
-surviving mutants that four attempts have neither killed nor proved equivalent.
+Release 1.0 is commit `511269f` (RTL `f252b44`), signed off: on one clean checkout of it, `make signoff` (run r10)
+and the release bars (run r11) printed `SIGNOFF PASS tekapo_fme: 30 passed; not applicable: frozen, antenna, levels,
+faults` (`runs/r10_release.rst`).
+
+Release 1.1 is a functional ECO of 1.0 in metal only: the control port is correct at any ratio of `clk_core` (50 MHz
+to 1.188 GHz) and `clk_ctl` (25 to 250 MHz), and `ID` reads 0x464D4502 (`doc/release_notes.rst`). The frozen RTL is
+patched in a copy (`eco/`), and `flow/eco1.tcl` builds the change from 13 spare gates on the 1.0 routed database,
+which `make` rebuilds from the unchanged 1.0 scripts and checks against r10's md5 sum first. Its sign-off
+configuration is `signoff/tekapo_fme_eco1.toml`. On the ECO's layout at commit `7a4e9a1`, run r12 passed every check
+of the sign-off command but `rtl` (24 passed; `[frozen]` with 0 cells added, removed, resized or moved and 35 nets
+rerouted; the planted 1.0 control port caught by the new bench runs) and wrote the ECO's figures of record, and the
+own checks passed on the same build (`runs/r12_eco.rst`). The release run of 1.1, `make signoff` on a clean checkout
+of the release commit with the ECO's configuration under `--release`, has not been recorded yet, so release 1.1 is
+not signed off yet.
 
 ## Targets
 
-Figures come from the release run r10, `make signoff` on a clean checkout of the release commit `511269f` (RTL
-`f252b44`), unless the run column names another; `runs/` holds the record of each run. Figures that rest on the SRAM
-views, which are typical-only, are estimates (e).
+Figures of 1.0 come from its release run r10 (commit `511269f`), those of 1.1 from run r12 (commit `7a4e9a1`) on the
+ECO's layout; `runs/` holds the record of each run. Figures that rest on the SRAM views, which are typical-only, are
+estimates (e).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | 1.0 (r10) | 1.1 (r12) |
 |---|---|---|---|
-| Setup and hold at SS with OCV, hold at FF | no negative slack, both modes | setup +25.6 ps (func, SS), hold +6.4 ps (FF) | r10 |
-| Static IR drop | at most 2% per rail | 1.26% VDD, 1.24% VSS (e) | r10 |
-| SLVT share of cells | at most 32% | 23.9% | r10 (own report) |
-| Clock insertion delay, `clk_core` | at most 350 ps | 261.3 ps at SS, 164.2 ps at FF | r10 (macro report) |
-| Skew across flops and SRAM clock pins | at most 80 ps | 59.5 ps at SS, 36.0 ps at FF (e) | r10 (macro report) |
-| Hold buffers | under 10% of cell area | 2.5% | r10 (own report) |
-| Half-to-quarter turnaround | at most 8 cycles | 5 cycles at every PU size | r10 (bench) |
-| 16x16 PU cycles | at most 304 with four lanes | 295 cycles | r10 (bench, RTL and final netlist) |
-| Die area | 48,000 to 48,400 um2 | 48,334 um2 (250.0 x 193.3 um) | r10 |
-| Power on the workload, TT | none | 155.2 mW (e) | r10 |
-| Placed WNS of the trial netlist, func, SS | no worse than -42 ps | -69.9 ps at placement; +25.6 ps routed | r04, r10 |
+| Setup and hold at SS with OCV, hold at FF | no negative slack, both modes | setup +25.6 ps, hold +6.4 ps | setup +23.6 ps, hold +6.5 ps |
+| Static IR drop | at most 2% per rail | 1.26% VDD, 1.24% VSS (e) | 1.26% VDD (e) |
+| SLVT share of cells | at most 32% | 23.9% | 23.9% (own report) |
+| Clock insertion delay, `clk_core` | at most 350 ps | 261.3 ps SS, 164.2 ps FF | 261.3 ps SS, 164.2 ps FF (macro report) |
+| Skew across flops and SRAM clock pins | at most 80 ps | 59.5 ps SS, 36.0 ps FF (e) | 59.5 ps SS, 36.0 ps FF (e) |
+| Hold buffers | under 10% of cell area | 2.5% | 2.5% (own report) |
+| Half-to-quarter turnaround | at most 8 cycles | 5 cycles | 5 cycles (bench) |
+| 16x16 PU cycles | at most 304 with four lanes | 295 cycles | 295 cycles (bench) |
+| Die area | 48,000 to 48,400 um2 | 48,334 um2 (250.0 x 193.3 um) | 48,334 um2 |
+| Power on the workload, TT | none | 155.2 mW (e) | 155.2 mW (e) |
+| Cells added, removed, resized, moved by the ECO | 0 each | n/a | 0, 0, 0, 0; 35 nets rerouted |
+| Control port clocks | any ratio, 50 MHz to 1.188 GHz core, 25 to 250 MHz control | a restricted ratio | any ratio (bench runs at four clock pairs) |
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the reference model and generated vectors; the RTL of every
-unit; the self-checking testbench (eleven runs, with directed runs for the rate rounding and a CTU with no inter
-write-back); mutants, coverage and the proof of the collocated-word survivor; constraints for both modes; the flow from
-synthesis to GDS with scan, a fixed outline, the power grid sized from the drop split by level
-(`runs/r06_power_grid.rst`), 136 spare-cell clusters, clock tree, routing and the ECO round with its macro-input hold
-margin; the hand-off views with the committed LEF and Liberty, the per-macro clock report (`doc/macro_clock.rst`,
-generated in r10), the pin map and the integration notes; the figures of record (`runs/signoff.csv`, r09); the whole
-run and the release bars (r10, r11); CI (`.ci/run`, 9 min 41 s in a fresh clone of commit `712dde7`); the project's own
-checks (floorplan, outline and scan, equivalence, scan shift, four-state reset, clock and cell figures, the per-macro
-report, the view manifest, the pin map), each seen to fail on a broken input.
+Closed in 1.0: the specification, interface and review table; the reference model and generated vectors; the RTL of
+every unit; the self-checking testbench; mutants, coverage and the proof of the collocated-word survivor; constraints
+for both modes; the flow from synthesis to GDS with scan, a fixed outline, the power grid sized from the drop split by
+level (`runs/r06_power_grid.rst`), 136 spare-cell clusters, clock tree, routing and the ECO round; the hand-off views
+with the committed LEF and Liberty, the per-macro clock report (`doc/macro_clock.rst`, r10), the pin map and the
+integration notes; the figures of record (`runs/signoff.csv`); the release runs r10 and r11; the project's own checks,
+each seen to fail on a broken input.
+
+Closed in 1.1 (on the ECO's layout, run r12, unless said): the review of the control port's fix (four faults, each
+fixed with the bench run that covers it, `doc/design_review.rst`); the RTL and bench patches in `eco/` and the copy
+that `make eco-sources` builds; the control-port bench runs at four clock pairs, passing on 1.1 and, with the 1.0 port
+planted back, failing at 4.0 / 4.0 and 20.0 / 4.0 ns (the `faults` check's entry); the metal-only ECO stage with the
+md5 check of its start, its `[frozen]` table and goals; the ECO's synthesis like 1.0, proved equal to the final
+netlist by the `equiv` check; its hand-off views, with the unchanged LEF and the ECO's Liberty at SS and FF
+(`views/tekapo_fme_eco1_*.lib`, checked by `[[rebuilt]]`); the own checks on its layout (floorplan and spares with
+the used gates counted as used, the route record, scan shift, four-state reset, clock and cell figures, the per-macro
+report `doc/macro_clock_eco1.rst`); the ECO's figures of record (r12, written to `runs/signoff.csv`); GDS and SPEF
+written without dates, so that every view rebuilds bit for bit; the per-macro report written in `build/` and copied
+into `doc/` only by `make macro-clock-doc`; `make signoff` running both configurations side by side; CI with the
+ECO's front checks, stage, floorplan and route checks and `[frozen]` (19 min 49 s in a fresh clone of `7a4e9a1`).
 
 Open:
 
-- Three mutants of the latest draw survive while both bars pass (`signoff/pending`, a row of the project's own that
-  the sign-off command does not judge): the half-stage predictor index bit (2) and the vertical-filter valid held high
-  in lanes 2 and 3 (98, 107). Four attempts missed them: directed bench runs, which analysis shows cannot reach the
-  outputs; an equivalence proof from reset with registers chosen after reset and one with both designs powered up
-  alike, both undecided when their 15 min budgets ran out; and the second of these with three hours each
-  (`make mutant-proofs-long`), which ended without an answer after 1 h 24 min (the half-stage bit) and 1 h 52 min
-  (the lanes), the equivalence tool finding no relation between the registers. A fourth survivor, bit 62 of the
-  collocated word (24), is proved equal to the design at the outputs (`make mutant-proofs`).
+- The release run of 1.1 and its record (see Status): the ECO's `rtl` check, the one check that r12 left out, has
+  not yet ended on the ECO's layout.
+- Three mutants survive while both bars pass, in 1.0's draw and in the ECO copy's (`signoff/pending`, a row of the
+  project's own that the sign-off command does not judge): the half-stage predictor index bit and the vertical-filter
+  valid held high in lanes 2 and 3. Four attempts missed them (`runs/r10_release.rst`). A fourth survivor, bit 62 of
+  the collocated word, is proved equal to the design at the outputs (`make mutant-proofs`).
 
-Weaknesses: the eleven bench runs take 15 s on an idle machine and up to 60 s on a loaded one, against the 40 s asked;
-the control port's reset safety needs the control period above four core periods; four lanes give about two passes
-over each 4K60 picture, not the three that eight lanes would give (`doc/integration.rst`); the SRAM views are
-typical-only, so every figure at a macro pin is an estimate. What the sign-off command left out, as its notes say in
-r10 and r11: the `rtl` check compares with `scan_en` = 0 and rests 1,431 of 43,718 compare points on 20,000 random
-cycles rather than a proof; DRC ran on 104 of the die's 520 windows, and 73,555 markers in 15 rules that stock blocks
-break too are not judged; the kit has no LVS deck, so LVS traced metal to the cells' pins and extracted no device; the
-macros are black boxes in DRC and LVS; the `faults` check had nothing to judge, since no planted fault is listed.
+Weaknesses: the three flops that the ECO adds are on no scan chain, so scan does not test the core-reset synchronizer,
+`abandoned`, their paths into the handshake, or the ID select; the control port's review led to two reset rules for
+the chip (a core reset of at least four `clk_ctl` cycles, `ctl_req` low in a control reset) in place of a reset
+handshake that the spare flops beside the port could not hold; the bench's control-port runs sample the core-reset
+sweep at 0.8417 / 40 ns (10 of 40 cases), make no control access during PU traffic, and reset at falling control
+edges only; the bench runs take 15 s on an idle machine and 26 to 60 s on a loaded one, against the 40 s asked; four
+lanes give about two passes over each 4K60 picture, not three (`doc/integration.rst`); the SRAM views are
+typical-only, so every figure at a macro pin is an estimate. What the sign-off command leaves out, as its notes say:
+the `rtl` check compares with `scan_en` = 0 and rests some compare points on random cycles (1,431 of 43,718 in r10);
+DRC runs on 104 of the die's 520 windows, and 73,553 markers in 15 rules that stock blocks break too are not judged;
+the kit has no LVS deck, so LVS traces metal to the cells' pins and extracts no device; the macros are black boxes in
+DRC and LVS; 1.0's `faults` check has nothing to judge, while the ECO's judges the planted 1.0 control port.
 
 ## Tools
 
-The sign-off command `signoff` (configured in `signoff/tekapo_fme.toml`, with the locked limits in
-`signoff/tekapo_fme.limits.toml`) is the project's sign-off, and the project needs it installed. The synthesis,
+The sign-off command `signoff` (configured in `signoff/tekapo_fme.toml` for 1.0 and `signoff/tekapo_fme_eco1.toml`
+for 1.1, each with its locked limits) is the project's sign-off, and the project needs it installed. The synthesis,
 layout, simulation and equivalence tools, their versions and which one runs each step are listed in
 `tools/README.rst`. The flow also uses OpenROAD (extraction for the hand-off views and the drop split), Verilator,
 KLayout and Python 3.
@@ -91,8 +111,11 @@ The test command, which CI runs through `.ci/run`:
 | `make place` | the placed database, with scan chains stitched and spare cells added |
 | `make gds` | the routed database, DEF, netlist and GDS in `build/layout` |
 | `make views` | the hand-off views in `build/views`: routed database and DEF, GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC of both modes |
-| `make signoff` | everything from a clean checkout, the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make macro-clock-report` | `doc/macro_clock.rst`, the per-macro clock arrival and slack report |
+| `make eco-sources` | the patched copy of release 1.1 in `build/eco` (RTL, bench, design description) |
+| `make eco-synth`, `make eco-layout`, `make eco-gds`, `make eco-views` | the ECO's synthesis, its metal-only stage on the 1.0 final database, its GDS and its hand-off views in `build/eco` |
+| `make own-checks-eco` | the own checks on the ECO's layout, with the route record (`make eco-route-diff`) |
+| `make signoff` | 1.0 and the ECO from a clean checkout, the sign-off command on both configurations side by side (the ECO's under `--release`), and the own checks on both layouts |
+| `make macro-clock-report`, `make macro-clock-doc MACRO_CLOCK_RUN=rNN` | the per-macro clock arrival and slack report in `build/`, and its copy into `doc/` with its run named |
 | `make pin-map` | the pin map by edge, layer and order and the supply pins, from the built LEF |
 | `make mutant-proofs`, `make mutant-proofs-long` | the proof of the collocated-word survivor; the three-hour proofs of the three undecided survivors |
 | `make ir-split` | the static drop at the worst places split by grid level, from a sign-off run |
@@ -108,7 +131,8 @@ sign-off run checks.
 - `doc/plan.rst`: the design, pipeline, arithmetic, memories, floorplan, power grid, spare cells and clocking.
 - `doc/interface.rst`: ports, records, registers and the outcome where requests meet.
 - `doc/integration.rst`: what the chip level provides and can rely on.
-- `doc/macro_clock.rst`: clock arrival and slack at each macro (generated).
+- `doc/macro_clock.rst`, `doc/macro_clock_eco1.rst`: clock arrival and slack at each macro of 1.0 and of the ECO
+  (generated).
 - `doc/design_review.rst`: review findings, their fixes and the tests that cover them.
-- `doc/release_notes.rst`: what release 1.0 holds and its known limitations.
+- `doc/release_notes.rst`: what releases 1.0 and 1.1 hold, the ECO, and the known limitations.
 - `runs/index.rst`: the table of runs, with a record of each run that decided something.
