@@ -51,7 +51,8 @@ eco-sources: $(ECO_DESIGN)
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) FINAL_STAGE=16_eco1 ECO_START=$(LAYOUT)/final \
   SYNTH_LIKE=$(SYNTH)/choices.txt
 
-.PHONY: eco-synth eco-layout eco-gds eco-views own-checks-eco eco-view-manifest eco-route-diff eco-route-diff-bad
+.PHONY: eco-synth eco-layout eco-gds eco-views own-checks-eco eco-view-manifest eco-route-diff eco-route-diff-bad eco-picture
+eco-picture: doc/images/eco1.png
 eco-synth: $(ECO_DESIGN) $(SYNTH)/synth.v
 	$(ECO_MAKE) synth
 
@@ -95,6 +96,15 @@ eco-route-diff-bad: eco-layout
 	  echo "eco-route-diff-bad: a moved wire of an untouched net passed"; exit 1; fi
 	@grep '^FAIL' $(ECO_BUILD)/route_diff_bad/report.txt
 	@echo "eco-route-diff-bad: caught"
+
+# picture of the ECO around the spare gates that it used, with the rerouted nets' wiring by layer
+ECO_PICTURE_WINDOW := 214 4 246 68
+doc/images/eco1.png: eco-layout scripts/eco_picture.py scripts/picture_layout.py
+	@mkdir -p $(@D)
+	$(call stream,scripts/eco_picture.py,-rd def_file=$(ECO_BUILD)/layout/final.def -rd "lefs=$(STREAM_LEFS)" \
+	  -rd nets=$(ECO_BUILD)/layout/16_eco1.log -rd "spares=$(ECO_SPARES)" -rd "window=$(ECO_PICTURE_WINDOW)" \
+	  -rd png=$@ -rd size=1000,$(ECO_BUILD)/eco_picture.log) || { tail -5 $(ECO_BUILD)/eco_picture.log; exit 1; }
+	@grep '^picture' $(ECO_BUILD)/eco_picture.log
 
 eco-view-manifest: eco-views
 	$(ECO_MAKE) view-manifest
