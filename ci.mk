@@ -53,7 +53,7 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_STAGGER ?= 600
 ECO_SIGNOFF_FLAGS ?= --release
 SIGNOFF_RUNS := $(BUILD)/signoff
-signoff: gds views eco-views
+signoff: gds views eco-synth eco-views
 	@mkdir -p $(SIGNOFF_RUNS)
 	@echo "signoff: the ECO from $$(date -u +%H:%M:%S) UTC, 1.0 $(SIGNOFF_STAGGER) s later, $(SIGNOFF_JOBS) jobs each"
 	@( while sleep 30; do echo "$$(date -u +%H:%M:%S) $$(free -m | awk '/^Mem:/ {print $$3}')"; done ) > $(SIGNOFF_RUNS)/memory.log & sampler=$$!; \
