@@ -8,6 +8,11 @@ block, `tekapo_fme`, in ASAP7 at 1.188 GHz, with 17 SRAM macros and four interpo
 
 ![Routed layout with macro outlines](doc/images/routed.png)
 
+The release 1.1 ECO around the control port and the register file: the 13 spare gates used (red) and the wiring of
+the 35 rerouted nets by layer (`make eco-picture`).
+
+![Release 1.1 ECO: spare gates used and rerouted nets](doc/images/eco1.png)
+
 ## Status
 
 Release 1.0 is commit `511269f` (RTL `f252b44`), signed off: on one clean checkout of it, `make signoff` (run r10)
@@ -114,6 +119,7 @@ The test command, which CI runs through `.ci/run`:
 | `make eco-sources` | the patched copy of release 1.1 in `build/eco` (RTL, bench, design description) |
 | `make eco-synth`, `make eco-layout`, `make eco-gds`, `make eco-views` | the ECO's synthesis, its metal-only stage on the 1.0 final database, its GDS and its hand-off views in `build/eco` |
 | `make own-checks-eco` | the own checks on the ECO's layout, with the route record (`make eco-route-diff`) |
+| `make eco-picture` | `doc/images/eco1.png`, the ECO's spare gates and rerouted nets |
 | `make signoff` | 1.0 and the ECO from a clean checkout, the sign-off command on both configurations side by side (the ECO's under `--release`), and the own checks on both layouts |
 | `make macro-clock-report`, `make macro-clock-doc MACRO_CLOCK_RUN=rNN` | the per-macro clock arrival and slack report in `build/`, and its copy into `doc/` with its run named |
 | `make pin-map` | the pin map by edge, layer and order and the supply pins, from the built LEF |
