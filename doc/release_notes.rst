@@ -4,7 +4,10 @@ Tekapo-FME release notes
 Release 1.1
 -----------
 
-Release 1.1 is a functional ECO of release 1.0 in metal only. It lifts the one restriction of 1.0 that a chip could
+Release 1.1 is commit ``a2aa4d1``, a functional ECO of release 1.0 in metal only, signed off by its release run: on
+one clean checkout, ``make signoff`` printed ``SIGNOFF PASS tekapo_fme: 30 passed; not applicable: frozen, antenna,
+levels, faults`` (run r13) and, under ``--release``, ``SIGNOFF PASS tekapo_fme_eco1: 32 passed; not applicable:
+antenna, levels`` (run r14), and the own checks of both layouts passed (*Runs*, r13 and r14). It lifts the one restriction of 1.0 that a chip could
 not live with: the control port is now correct for ``clk_core`` at any frequency from 50 MHz to 1.188 GHz and
 ``clk_ctl`` at any frequency from 25 MHz to 250 MHz, in any ratio and phase, so the core clock may run from the
 reference clock until the PLL locks, or slow down for a lower resolution, while the control bus stays at 250 MHz.
@@ -70,8 +73,10 @@ Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO's figures come from run r12, the sign-off command on the ECO's layout at commit ``7a4e9a1`` (every check but
-``rtl``, the figures of record written to ``runs/signoff.csv``) and the own checks on the same build; 1.0's from its
-release run r10 (commit ``511269f``). Estimates are marked e.
+``rtl``, the figures of record written to ``runs/signoff.csv``) and the own checks on the same build; the release run
+r14 (commit ``a2aa4d1``) measured each of them again the same, and its ``rtl`` check passed in 9,418 s with 1,437 of
+43,727 compare points resting on random cycles. 1.0's figures come from its release run r10 (commit ``511269f``), which
+r13 repeated. Estimates are marked e.
 
 ===========================================  =========================  ====================  ====================
 Figure                                       Specification              1.0 (r10)             1.1 (r12)
@@ -107,8 +112,6 @@ ns runs pass on 1.0 too, since those pairs lie inside 1.0's own rule.
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The release run of 1.1 (``make signoff`` on a clean checkout of the release commit, with the ECO's configuration
-  under ``--release``) and its record; see the README for its state.
 - The three surviving mutants of 1.0 survive in the ECO copy's draw too (``signoff/pending``, the project's own row).
 - Every limitation of 1.0 below stands, apart from the clock rule that 1.1 removes.
 

@@ -20,6 +20,8 @@ r09    figures of record                sign-off but rtl  +25.6     0          +
 r10    release: make signoff            sign-off, PASS    +25.6     0          +6.4      1 edge      0      10,667
 r11    release bars (--release)         sign-off, PASS    +25.6     0          +6.4      1 edge      0      10,667
 r12    1.1 ECO, figures of record       sign-off but rtl  +23.6     0          +6.5      n/a         0      10,729
+r13    1.0 in the 1.1 release run       sign-off, PASS    +25.6     0          +6.4      1 edge      0      10,667
+r14    1.1 ECO, release bars            sign-off, PASS    +23.6     0          +6.5      n/a         0      10,729
 =====  ===============================  ================  ========  =========  ========  ==========  =====  ===========
 
 In r04 the first WNS and TNS are at placement and the second after routing and the ECO. In r05 the sign-off command's
@@ -27,4 +29,5 @@ slack check passed every setup and hold item in both modes at SS, TT and FF; its
 and 4.15% (VSS). In r07 to r11 WNS and hold are the sign-off command's worst setup at SS and worst hold at FF,
 and its drop was 1.26% (VDD) and 1.24% (VSS). Cell area is after synthesis, in um2, without macros. The release runs
 r10 and r11 share one record, ``r10_release.rst``. r12 is release 1.1's metal-only ECO on the 1.0 database, whose
-routing it changes on 35 nets only; its cell area is the ECO's synthesis, like 1.0's (``r12_eco.rst``).
+routing it changes on 35 nets only; its cell area is the ECO's synthesis, like 1.0's (``r12_eco.rst``). r13 and r14 are the release run of 1.1, one
+``make signoff`` on a clean checkout of ``a2aa4d1`` (``r13_release.rst``).

@@ -19,21 +19,22 @@ Release 1.0 is commit `511269f` (RTL `f252b44`), signed off: on one clean checko
 and the release bars (run r11) printed `SIGNOFF PASS tekapo_fme: 30 passed; not applicable: frozen, antenna, levels,
 faults` (`runs/r10_release.rst`).
 
-Release 1.1 is a functional ECO of 1.0 in metal only: the control port is correct at any ratio of `clk_core` (50 MHz
-to 1.188 GHz) and `clk_ctl` (25 to 250 MHz), and `ID` reads 0x464D4502 (`doc/release_notes.rst`). The frozen RTL is
-patched in a copy (`eco/`), and `flow/eco1.tcl` builds the change from 13 spare gates on the 1.0 routed database,
-which `make` rebuilds from the unchanged 1.0 scripts and checks against r10's md5 sum first. Its sign-off
-configuration is `signoff/tekapo_fme_eco1.toml`. On the ECO's layout at commit `7a4e9a1`, run r12 passed every check
-of the sign-off command but `rtl` (24 passed; `[frozen]` with 0 cells added, removed, resized or moved and 35 nets
-rerouted; the planted 1.0 control port caught by the new bench runs) and wrote the ECO's figures of record, and the
-own checks passed on the same build (`runs/r12_eco.rst`). The release run of 1.1, `make signoff` on a clean checkout
-of the release commit with the ECO's configuration under `--release`, has not been recorded yet, so release 1.1 is
-not signed off yet.
+Release 1.1 is commit `a2aa4d1`, signed off: a functional ECO of 1.0 in metal only, after which the control port is
+correct at any ratio of `clk_core` (50 MHz to 1.188 GHz) and `clk_ctl` (25 to 250 MHz), and `ID` reads 0x464D4502
+(`doc/release_notes.rst`). The frozen RTL is patched in a copy (`eco/`), and `flow/eco1.tcl` builds the change from 13
+spare gates on the 1.0 routed database, which `make` rebuilds from the unchanged 1.0 scripts and checks against r10's
+md5 sum first; its sign-off configuration is `signoff/tekapo_fme_eco1.toml`. On one clean checkout of `a2aa4d1`,
+`make signoff` ran the sign-off command on both configurations side by side and printed `SIGNOFF PASS tekapo_fme: 30
+passed; not applicable: frozen, antenna, levels, faults` (run r13) and, under `--release`, `SIGNOFF PASS
+tekapo_fme_eco1: 32 passed; not applicable: antenna, levels` (run r14, with `[frozen]` and the ECO's goals met: 0
+cells added, removed, resized or moved, 35 nets rerouted), then passed the own checks of both layouts
+(`runs/r13_release.rst`). The ECO's figures of record come from run r12 (`runs/r12_eco.rst`). One row of the project's
+own stays in `signoff/pending`, outside the sign-off items: three surviving mutants.
 
 ## Targets
 
 Figures of 1.0 come from its release run r10 (commit `511269f`), those of 1.1 from run r12 (commit `7a4e9a1`) on the
-ECO's layout; `runs/` holds the record of each run. Figures that rest on the SRAM views, which are typical-only, are
+ECO's layout, which the release run r14 (commit `a2aa4d1`) measured again the same; `runs/` holds the record of each run. Figures that rest on the SRAM views, which are typical-only, are
 estimates (e).
 
 | Target | Specification | 1.0 (r10) | 1.1 (r12) |
@@ -73,11 +74,13 @@ report `doc/macro_clock_eco1.rst`); the ECO's figures of record (r12, written to
 written without dates, so that every view rebuilds bit for bit; the per-macro report written in `build/` and copied
 into `doc/` only by `make macro-clock-doc`; `make signoff` running both configurations side by side; CI with the
 ECO's front checks, stage, floorplan and route checks and `[frozen]` (19 min 49 s in a fresh clone of `7a4e9a1`).
+Two whole runs side by side at two jobs each peaked at 44.4 GB of the machine's 47 (r13, r14).
+
+Closed by the release run: `make signoff` on a clean checkout of `a2aa4d1` (r13, r14), with the ECO's `rtl` check
+(9,418 s) and its release bars, and every hand-off view of both configurations rebuilt bit for bit.
 
 Open:
 
-- The release run of 1.1 and its record (see Status): the ECO's `rtl` check, the one check that r12 left out, has
-  not yet ended on the ECO's layout.
 - Three mutants survive while both bars pass, in 1.0's draw and in the ECO copy's (`signoff/pending`, a row of the
   project's own that the sign-off command does not judge): the half-stage predictor index bit and the vertical-filter
   valid held high in lanes 2 and 3. Four attempts missed them (`runs/r10_release.rst`). A fourth survivor, bit 62 of
