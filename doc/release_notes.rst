@@ -101,7 +101,7 @@ bench runs together                          under 40 s                 15 s idl
 Limitation removed
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.0 required the control clock to stay fast enough against the core clock, so that ``clk_core`` could not
+Release 1.0 required the core clock to stay fast enough against the control clock, so that ``clk_core`` could not
 drop below 1.0 GHz with ``clk_ctl`` at 250 MHz. Release 1.1 removes that rule. The new control-port bench runs, at
 0.8417 / 4.0 ns, 4.0 / 4.0 ns with a phase offset, 20.0 / 4.0 ns and 0.8417 / 40.0 ns (core period / control
 period), pass on 1.1. With the 1.0 control port planted back into the 1.1 copy (the sign-off command's ``faults``
