@@ -73,7 +73,7 @@ the used gates counted as used, the route record, scan shift, four-state reset, 
 report `doc/macro_clock_eco1.rst`); the ECO's figures of record (r12, written to `runs/signoff.csv`); GDS and SPEF
 written without dates, so that every view rebuilds bit for bit; the per-macro report written in `build/` and copied
 into `doc/` only by `make macro-clock-doc`; `make signoff` running both configurations side by side; CI with the
-ECO's front checks, stage, floorplan and route checks and `[frozen]` (19 min 49 s in a fresh clone of `7a4e9a1`).
+ECO's front checks, stage, floorplan and route checks and `[frozen]` (19 min 49 s in a fresh clone of `7a4e9a1`, 15 min 32 s in one of `94a90a1`, the release record added).
 Two whole runs side by side at two jobs each peaked at 44.4 GB of the machine's 47 (r13, r14).
 
 Closed by the release run: `make signoff` on a clean checkout of `a2aa4d1` (r13, r14), with the ECO's `rtl` check
