@@ -5,6 +5,10 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 include flow/settings.mk
+# a derived configuration's own outline and layout settings, read after the released ones
+ifdef LAYOUT_SETTINGS
+include $(LAYOUT_SETTINGS)
+endif
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("inc") or []))')
@@ -61,7 +65,7 @@ $(eval $(call stage,6_pdn,pdn,$(LAYOUT)/5_taps.odb,PDN_M5_PITCH PDN_M6_PITCH PDN
 $(eval $(call stage,7_global_place,global_place,$(LAYOUT)/6_pdn.odb,PLACE_DENSITY CELL_PAD FLOW_THREADS,constraints/func.sdc))
 $(eval $(call stage,8_scan_stitch,scan_stitch,$(LAYOUT)/7_global_place.odb,SCAN_CHAIN_LIMIT SCAN_BAND_HEIGHT,constraints/func.sdc))
 $(eval $(call stage,8_spares,spares,$(LAYOUT)/8_scan_stitch.odb,))
-$(eval $(call stage,9_place,detail_place,$(LAYOUT)/8_spares.odb,DETAIL_PAD FLOW_THREADS,constraints/func.sdc))
+$(eval $(call stage,9_place,detail_place,$(LAYOUT)/8_spares.odb,DETAIL_PAD PLACE_SETUP_REPAIR FLOW_THREADS,constraints/func.sdc))
 
 # clock tree, shift-mode hold, routing, fill and the ECO round
 $(eval $(call stage,10_cts,cts,$(LAYOUT)/9_place.odb,CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_WINDOW SRAM_CLOCK_REACH SRAM_CLOCK_DRIVE SRAM_CLOCK_BUFFER SRAM_CLOCK_STAGE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT FLOW_THREADS,constraints/func.sdc flow/clock.tcl))
@@ -145,17 +149,19 @@ views: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP).gds $(V
 	@ls -l $(VIEWS)/$(TOP)*
 
 # picture of the routed layout for the README
-doc/images/routed.png: $(LAYOUT)/final.gds flow/routed_picture.py
+ROUTED_PICTURE ?= doc/images/routed.png
+FLOORPLAN_PICTURE ?= doc/images/floorplan.png
+$(ROUTED_PICTURE): $(LAYOUT)/final.gds flow/routed_picture.py
 	@mkdir -p $(@D)
 	$(call stream,flow/routed_picture.py,-rd gds=$< -rd png=$@ -rd size=$(PICTURE_SIZE) -rd "lefs=$(MACRO_LEFS)",$(LAYOUT)/routed_picture.log) \
 	   || { tail -5 $(LAYOUT)/routed_picture.log; exit 1; }
 	@ls -l $@
 
-picture: doc/images/routed.png
+picture: $(ROUTED_PICTURE)
 
 # placed floorplan with the cells coloured by unit
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-doc/images/floorplan.png: $(LAYOUT)/9_place.odb scripts/floorplan_picture.py scripts/picture_layout.py
+$(FLOORPLAN_PICTURE): $(LAYOUT)/9_place.odb scripts/floorplan_picture.py scripts/picture_layout.py
 	$(call stream,scripts/floorplan_picture.py,-rd def_file=$(LAYOUT)/9_place.def -rd "lefs=$(STREAM_LEFS)" -rd png=$@ \
 	  -rd size=1400,$(LAYOUT)/floorplan_picture.log) || { tail -5 $(LAYOUT)/floorplan_picture.log; exit 1; }
 	@grep '^picture' $(LAYOUT)/floorplan_picture.log
@@ -197,7 +203,7 @@ check-floorplan: $(LAYOUT)/9_place.odb
 	@grep -h -E '^(ok|FAIL)' $(REPORTS)/check_floorplan.log $(REPORTS)/check_placed.log
 
 early: $(LAYOUT)/9_place.odb
-	signoff run signoff/tekapo_fme.toml --early $(LAYOUT)/9_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/9_place.def --out $(BUILD)/signoff/early
 
 ci-flow: reports check-floorplan check-floorplan-bad outline-bad early
 
@@ -223,6 +229,7 @@ include ir.mk
 include proofs.mk
 include handoff.mk
 include eco.mk
+include lanes8.mk
 include checks.mk
 
 # the fixed outline must refuse a netlist over the utilization limit

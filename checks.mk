@@ -91,12 +91,14 @@ reset-sim:
 	$(call reset_sim_run,,$(RESET_SIM)/run)
 	@grep '^reset sim' $(RESET_SIM)/run/simulation.log
 
-# the sequencer's ready without its reset: the simulation must fail
+# the sequencer's ready without its reset: the simulation must fail; RTL_FOLDER is the RTL's folder, which a patched
+# copy has under the build folder
+RTL_FOLDER ?= rtl
 reset-sim-bad:
 	rm -rf $(RESET_SIM)/bad
-	mkdir -p $(RESET_SIM)/bad
-	cp -r rtl $(RESET_SIM)/bad/rtl
-	patch -p1 -d $(RESET_SIM)/bad < tests/cases/reset_sim/sequencer_ready_reset.patch
+	mkdir -p $(dir $(RESET_SIM)/bad/$(RTL_FOLDER))
+	cp -r $(RTL_FOLDER) $(RESET_SIM)/bad/$(RTL_FOLDER)
+	patch -p1 -d $(RESET_SIM)/bad/$(patsubst %rtl,%,$(RTL_FOLDER)) < tests/cases/reset_sim/sequencer_ready_reset.patch
 	@if ( $(call reset_sim_run,$(RESET_SIM)/bad/,$(RESET_SIM)/bad/run) ); then \
 	  echo "reset-sim-bad: the simulation passed a ready without reset"; exit 1; \
 	fi

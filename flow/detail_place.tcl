@@ -22,6 +22,12 @@ set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
+# Setup repair before the tree, where the settings ask for it (PLACE_SETUP_REPAIR). The eight-lane layout needs it:
+# the timing-driven placer leaves the fanout of each row filter's history at its smallest cells (r15).
+if {$::env(PLACE_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin 0
+}
+
 set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
 detailed_placement
 optimize_mirroring

@@ -53,6 +53,7 @@ export SCAN_BAND_HEIGHT := 5.4
 
 # detailed placement
 export DETAIL_PAD := 0
+export PLACE_SETUP_REPAIR := 0
 
 # clock tree
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

@@ -273,9 +273,11 @@ proc clock_root {iterm} {
 }
 # The next scan flop after a net, and the scan output port that the net reaches: on the net itself, or behind buffers
 # that repair put on the chain. At a routed stage repair also puts inverters there or hangs the chain on an inverter of
-# the logic, so the eco stage searches through inverters too (the scan shift simulation checks the polarity).
+# the logic, and so does setup repair at placement (PLACE_SETUP_REPAIR), so those search through inverters too (the
+# scan shift simulation checks the polarity).
 proc chain_step {start} {
-  set through [expr {$::stage eq "eco" ? {^(BUF|HB|INV)} : {^(BUF|HB)}}]
+  set inverters [expr {$::stage eq "eco" || $::env(PLACE_SETUP_REPAIR)}]
+  set through [expr {$inverters ? {^(BUF|HB|INV)} : {^(BUF|HB)}}]
   set frontier [list $start]
   set port ""
   for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
