@@ -1,17 +1,31 @@
 # continuous integration; `make ci` is the README's test command
 
-SIGNOFF_CONFIG := signoff/tekapo_fme.toml
+SIGNOFF_CONFIG ?= signoff/tekapo_fme.toml
 ECO_SIGNOFF_CONFIG := signoff/tekapo_fme_eco1.toml
 
-.PHONY: ci ci-model ci-front ci-front-eco ci-eco
+.PHONY: ci ci-released ci-lanes8 ci-model ci-front ci-front-eco ci-eco ci-front-lanes8
 
-ci: ci-model ci-front ci-flow equivalence scan-shift reset-sim reset-sim-bad scan-shift-bad mutant-proofs mutant-proofs-bad \
-  ci-front-eco ci-eco
+# The released configurations and the eight-lane derivative run side by side, each log kept whole and printed when
+# its side ends; the target fails if either side does.
+CI_LOGS := $(BUILD)/ci
+ci:
+	@mkdir -p $(CI_LOGS)
+	@( $(MAKE) --no-print-directory ci-released > $(CI_LOGS)/released.log 2>&1; echo $$? > $(CI_LOGS)/released.status ) & \
+	( $(MAKE) --no-print-directory ci-lanes8 > $(CI_LOGS)/lanes8.log 2>&1; echo $$? > $(CI_LOGS)/lanes8.status ) & \
+	wait; \
+	status=0; for side in released lanes8; do \
+	  echo "=== ci-$$side: exit $$(cat $(CI_LOGS)/$$side.status)"; cat $(CI_LOGS)/$$side.log; \
+	  [ "$$(cat $(CI_LOGS)/$$side.status)" = 0 ] || status=1; \
+	done; exit $$status
 
-# reference model self-checks, and the committed vectors against a fresh generation
+ci-released: ci-model ci-front ci-flow equivalence scan-shift reset-sim reset-sim-bad scan-shift-bad mutant-proofs \
+  mutant-proofs-bad ci-front-eco ci-eco
+
+# reference model self-checks, and the committed vectors of both lane counts against a fresh generation
 ci-model:
 	python3 -m unittest discover -s model
 	python3 model/generate.py --check
+	python3 model/generate.py --lanes 8 --output tests/cases/lanes8 --check
 
 # lock, design description, testbench runs and mutants on the RTL
 ci-front:
@@ -28,6 +42,15 @@ ci-eco: eco-layout
 	$(ECO_MAKE) check-floorplan-eco-bad
 	$(MAKE) eco-route-diff eco-route-diff-bad
 	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(BUILD)/signoff/frozen_eco
+
+# the eight-lane derivative: front checks on its patched copy, its flow through placement with the floorplan and scan
+# check and their bad cases, sign-off's early check, and the equivalence of its placed netlist to the patched RTL
+ci-front-lanes8: lanes8-sources
+	signoff run $(LANES8_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front_lanes8
+
+ci-lanes8: ci-front-lanes8 lanes8-place
+	$(LANES8_MAKE) ci-flow
+	$(LANES8_MAKE) equivalence
 
 # the whole sign-off from a clean checkout: layout to GDS, hand-off views, the sign-off command and the own checks
 .PHONY: signoff own-checks
