@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice before its RTL was written, each time against the requirements alone, by working concrete
-cases through it, and the control port's fix for release 1.1 once before its patch was written. Each row gives the failing case, its severity, the fix that the plan or this specification now holds,
+cases through it, the control port's fix for release 1.1 once before its patch was written, and the plan of the
+eight-lane derivative once before its layout was taken further than a first trial. Each row gives the failing case, its severity, the fix that the plan or this specification now holds,
 and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 First review
@@ -227,3 +228,63 @@ The review's smaller points are in the interface too: ``ctl_rdata`` is defined o
 acknowledged around a core reset may have been carried out before it and cleared by it, and the access times are given
 at any ratio. ``ctl_ack`` stays the one output that is not a register's (the acknowledge gated by the control reset), as
 in 1.0.
+
+Eight-lane derivative review
+----------------------------
+
+The plan's Eight-lane derivative section was reviewed from the specification and the derivative's limits alone. The
+review worked through cell and macro area against the new outline, pin counts per edge with the scan ports, the 256-bit
+reference read fanning out to the lanes and row filters, launch and capture at the macro edges around the keep-out,
+the clock tree against the insertion and skew targets, hold at the macros' M4 pins, the static drop at an estimate of the
+eight-lane workload's power, the scan chains, and the cycle budget with the 4K60 throughput. Every other case worked
+out: utilization 53.0% at an aspect of 1.30, every pin group within its edge at 4.4 to 15.7 M4 or M5 tracks a pin, no
+scan port to add (34 chains needed, 36 present), a reference read wire of at most 145 um to a row filter, 24 of the
+4,704 lane flops within 12 um of the keep-out, insertion estimated at 292 to 304 ps, a drop estimated at 1.20% to 1.45%,
+and 172 cycles against 176. The faults are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The plan counted 17 macro clock pins, but the collocated register file has a write clock and a read clock, so 18
+       pins are on ``clk_core``. A second pin left off the balancing step would add its offset to the file's
+       write-to-read timing unseen. The file in the north-east corner, about 326 um from the clock pin, is also the
+       farthest sink, not the north-west reference macro (318 um).
+     - medium
+     - The plan counts 18 pins and names the farthest sink. The flow already takes every macro clock pin off the net
+       and hangs each macro's pins on one buffer, and the clock figures read every pin.
+     - ``make lanes8-own-checks`` (clock figures over all 18 pins; the per-macro report's sessions list both pins of
+       the file), run r16
+   * - L2
+     - The plan's sink count of the clock tree put the 124 control-clock sinks on ``clk_core``.
+     - low
+     - Counts are given for each clock: 16,324 on ``clk_core`` and 124 on ``clk_ctl``.
+     - the floorplan and scan check (one clock a chain) and the stitch report, run r15
+   * - L3
+     - The budget's steps with the measured turnaround of 5 add to 169 cycles, but the bench measures 167, so the
+       bench might count from the first reference read rather than from the start.
+     - low
+     - No change to the count: the bench reads ``PU_CYCLES_MAX``, which counts from the start of processing (*Tekapo-FME
+       interface*, Registers), and the steps are bounds that the RTL's half stage beats by two cycles. The plan says so,
+       and that 167 is the 16 x 16 figure.
+     - ``lanes8/workload`` and ``lanes8/sizes`` runs of the derivative's bench
+   * - L4
+     - The aspect of 1.3 is applied to the core (the die is 1.294), while the keep-out is placed at 40% and 55% of the
+       die.
+     - low
+     - No change. The derivative keeps 1.0's rule, under which the core is 1.3 times as wide as tall inside 1.0's
+       margin and the keep-out is centred on the die, as the floorplan check measures both for each configuration.
+     - the floorplan and scan check (aspect of the core, keep-out centred on the die)
+   * - L5
+     - All 168 spare flops hang on ``clk_core``, though the release 1.1 ECO needed control-clock registers, and the plan
+       counted seven flops off the chains without the spares.
+     - low
+     - The plan counts the spare flops off the chains too. No ``clk_ctl`` spares are added: an ECO moves a spare flop to
+       a ``clk_ctl`` leaf net, as release 1.1 did with three.
+     - the floorplan and scan check (every scan flop on a chain; spare clusters complete)

@@ -196,6 +196,7 @@ Lanes  16 x 16 PU, cycles  Passes, 3840 wide     Passes, 4096 wide
 =====  ==================  ====================  ====================
 4      295 (bench, r10)    2.07                  1.94
 4      304 (bound)         2.01                  1.88
+8      167 (bench, r15)    3.66                  3.43
 8      176 (bound)         3.47                  3.26
 =====  ==================  ====================  ====================
 
@@ -203,6 +204,37 @@ The block therefore gives about two passes of 16 x 16 PUs over each 4K60 picture
 three that eight lanes would give. At 4096 samples wide, the widest picture that the motion line holds (34,560 PUs,
 573 cycles a pass), two full passes are not reached. The cycle figure counts from the start of processing to the
 result, so the few cycles between one result and the next start lower each figure slightly.
+
+Eight-lane derivative
+---------------------
+
+The eight-lane derivative (``tekapo_fme_lanes8``, planned as release 2.0) is being built and is not signed off. It has
+the ports, records, registers, clocks, modes and port budgets of release 1.1, reads 8 in ``LANES`` and 0x464D4502 in
+``ID``, and has an outline, grid, clock tree and layout of its own. Its figures come from the derivative's first
+layout (runs r15 and r16) and may change before its release.
+
+Its outline is 266.17 x 205.74 um (54,761 um2), with a core of 261.85 x 201.42 um inside a 2.16 um margin. The pins
+keep their edges, layers and groups, at new spans:
+
+=====  =====  ===============  ====  ======================================================================
+Edge   Layer  Span, um         Pins  Groups
+=====  =====  ===============  ====  ======================================================================
+west   M4     88.2 to 158.4    196   ``pu_``, ``src_``
+north  M5     187.2 to 253.3   260   ``ref_``, ``col_``
+east   M4     30.9 to 154.3    164   ``result_``, ``motion_``
+south  M5     133.1 and 135.1  2     ``clk_core``, ``clk_ctl``
+south  M5     232.6 to 264.1   150   ``ctl_``, ``rst_core_n``, ``rst_ctl_n``, ``scan_en``, ``scan_in[35:0]``,
+                                     ``scan_out[35:0]``
+=====  =====  ===============  ====  ======================================================================
+
+The scan ports are those of 1.0: 36 chains, ``scan_in[0]`` to ``scan_in[34]`` on ``clk_core`` with 461 flops each and
+``scan_in[35]`` on ``clk_ctl`` with 120, from 16,255 scan flops. The control port's ``abandoned`` register and the second
+stage of its core-reset synchronizer are on the ``clk_ctl`` chain, so scan tests them.
+
+The workload run of the derivative's bench measures 167 cycles for a 16 x 16 PU, against the specification's bound of 176
+for eight lanes, and a turnaround of 5 cycles at every PU size. That gives 3.66 passes of 16 x 16 PUs over each
+3840 x 2160 picture at 60 pictures a second, and 3.43 at 4096 samples wide, so the three passes that the encoder is
+planned around are covered.
 
 Scan
 ----

@@ -4,7 +4,8 @@ Tekapo-FME interface
 Tekapo-FME has six valid/ready links on the core clock, one request/acknowledge register port on the control clock, two
 resets and the scan ports. This document gives what is seen at each port: the record formats, the transfer rules, the
 register map and the outcome wherever two requests can meet on one address or resource. Sizes, pipeline and arithmetic are
-in the plan (``plan.rst``).
+in the plan (``plan.rst``). The eight-lane derivative has the same ports, records and registers, and differs only in
+what ``LANES`` reads.
 
 Ports
 -----
@@ -217,7 +218,8 @@ a write there is ignored and a read returns 0.
 ======  ====================  ======  ============================================================
 Addr    Name                  Access  Content
 ======  ====================  ======  ============================================================
-0x00    ``ID``                RO      0x464D4502 (release 1.0: 0x464D4501)
+0x00    ``ID``                RO      0x464D4502 (release 1.0: 0x464D4501), also on the eight-lane
+                                      derivative
 0x01    ``STATUS``            RW1C    bit 0: write to bank 0 dropped; bit 1: write to bank 1 dropped;
                                       bit 2: write-back dropped; bits 0 to 2 are sticky and cleared by
                                       writing 1. Bits 4 and 5 (RO): bank 0 and bank 1 in use. Bit 8 (RO):
@@ -225,7 +227,7 @@ Addr    Name                  Access  Content
 0x02    ``RESULT_COUNT``      RO      results transferred since reset, modulo 2^32
 0x03    ``TURNAROUND_MAX``    RC      largest turnaround since reset or the last read, cycles
 0x04    ``PU_CYCLES_MAX``     RC      largest start-to-result latency of a 16 x 16 PU, cycles
-0x05    ``LANES``             RO      lane count
+0x05    ``LANES``             RO      lane count: 4 (releases 1.0 and 1.1), 8 (eight-lane derivative)
 0x10    ``BANK_SELECT``       RO      bank of the PU in flight, or of the last PU
 0x40+   bank 0                RW      bank registers below, base 0x40
 0x60+   bank 1                RW      bank registers below, base 0x60

@@ -458,3 +458,141 @@ arrive up to 40 ps ahead of the register mean, which eases hold into the macros 
 Clock wires are estimated on M5, and the tree uses LVT buffers and LVT clock gates, because an RVT tree over that
 distance comes to about 355 ps at SS against the 350 ps target. ``clk_ctl`` clocks only the control front end and its
 chain, and enters beside ``clk_core``.
+
+Eight-lane derivative
+---------------------
+
+The eight-lane derivative is the release 1.1 block with ``LANES`` = 8. Function, ports, records, registers, clocks,
+modes, port budgets, macros, the keep-out and the layer rules are those of release 1.1, and every target of the
+specification applies. It has its own outline, floorplan, power grid, clock tree and layout, and its own sign-off
+configuration, ``tekapo_fme_lanes8``. Its RTL and bench are a copy that make patches: the frozen ``rtl/``, the release
+1.1 patches in ``eco/``, and ``lanes8/rtl.patch``, which sets ``LANES`` to 8 and changes nothing else. The top stays
+``tekapo_fme``.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The derivative's first synthesis (run r15) gives the figures below, against the planned 127,000 cells.
+
+==========================  ============  ============
+Figure                      Four lanes    Eight lanes
+==========================  ============  ============
+cells                       75,810        99,839
+registers                   14,037        16,262
+clock gates                 10            14
+cell area, um2              10,666.8      13,885.8
+cell area after scan, um2   11,689.7      15,070.8
+SLVT share                  21.3%         27.3%
+==========================  ============  ============
+
+Eight lanes cost 24,029 cells, where the first synthesis (r01), before the row filters were shared, counted 57,739.
+The three row filters serve all lanes of one horizontal offset, and only the vertical filters, the SATD datapaths and
+their pipeline registers are built once a lane. The derivative therefore comes to 79% of the planned count.
+
+The outline follows 1.0's rule. The 15,070.8 um2 of cells after the scan swap and the 12,874.4 um2 of macros fill 53%
+of a core 1.3 times as wide as tall, which gives 746 rows and 4849 sites (261.85 x 201.42 um, 52,741 um2, 53.0%).
+With 1.0's margin of 2.16 um the die is 266.17 x 205.74 um (54,761 um2). The outline is fixed from here on, and the
+floorplan stage stops above 56% as it does for 1.0.
+
+Cycle budget
+~~~~~~~~~~~~
+
+With eight lanes each stage runs one round. A 16 x 16 PU takes 2 cycles to its first reference read, 5 of warm-up, 64 of
+streaming, 10 of read, filter, Hadamard and accumulation pipeline, at most 8 of turnaround, 79 for the quarter stage and
+4 for the final cost, compare and result register, at most 172 cycles against the specification's 176. Cycles are
+counted from the start of processing, as ``PU_CYCLES_MAX`` counts them. The derivative's workload run of the bench
+measures 167 cycles for a 16 x 16 PU and a turnaround of 5 cycles at each of the 14 PU sizes of the ``sizes`` run. The
+steps above are bounds, and the RTL makes its last half-stage accumulation at cycle 79 (Pipeline and cycle budget), two
+cycles inside them. A 3840 x 2160 picture at 60 pictures a second leaves 203 cycles a 16 x 16 PU for three passes, so
+167 cycles give 3.66 passes before the gaps between PUs.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the band structure of 1.0, because it follows the data flow of the macros, which eight lanes do
+not change. The reference window enters from the north, is written into the eight reference macros of the north band,
+and is read 256 bits at a time into the read registers in the four north channels, from where it fans out to the three
+row filters and, through their histories, to the lanes. Source samples come from the south-west corner and are
+broadcast four at a time to the eight lanes and the integer scorer. Motion state lives in the south band next to the
+predictor, which feeds the rate unit, and the compare tree and result register sit at the east edge beside the
+``result_`` and ``motion_`` pins. Every region is derived by query from the new outline by the same scripts.
+
+================================  ===========================================================================
+Region                            Eight-lane layout
+================================  ===========================================================================
+north band, flush with the top    four reference pairs from the west edge to x = 185.4 um, the collocated
+                                  register file in the north-east corner at x = 255.3 um, and the ``ref_`` and
+                                  ``col_`` pins on M5 in the 70 um between them
+south-west corner                 the two source macros; ``pu_`` and ``src_`` pins on M4 above them
+south band                        the six motion macros as three pairs, split at the clock entry at x = 133.1 um
+middle                            the three row filters, the eight lanes, the integer scorer beside the offset-0
+                                  lanes (1 and 6), and the sequencer, placed by the timing-driven placer around
+                                  the keep-out
+east                              rate unit, predictor, compare tree and result register, with the ``result_``
+                                  and ``motion_`` pins on M4
+================================  ===========================================================================
+
+The macros are ``fakeram_256x64`` (16.72 x 42.0 um, 14 of them), ``fakeram_256x128`` (16.72 x 84.0 um, 2) and
+``fakeregfile_64x64`` (8.36 x 28.0 um, 1), in orientation N or FN with their pins on the M4 edge that faces a 12 um
+channel. The pins keep 1.0's edges and layers:
+
+=====  =====  ===============  ====  ======================================================================
+Edge   Layer  Span, um         Pins  Groups
+=====  =====  ===============  ====  ======================================================================
+west   M4     88.2 to 158.4    196   ``pu_``, ``src_``
+north  M5     187.2 to 253.3   260   ``ref_``, ``col_``
+east   M4     30.9 to 154.3    164   ``result_``, ``motion_``
+south  M5     133.1 and 135.1  2     ``clk_core``, ``clk_ctl``
+south  M5     232.6 to 264.1   150   ``ctl_``, ``rst_core_n``, ``rst_ctl_n``, ``scan_en``, ``scan_in[35:0]``,
+                                     ``scan_out[35:0]``
+=====  =====  ===============  ====  ======================================================================
+
+Each lane reads the history of the row filter of its horizontal offset (offset -2: lanes 0, 3 and 5; offset 0: lanes 1
+and 6; offset 2: lanes 2, 4 and 7), so the placer draws each filter toward its lanes. The keep-out is 24 x 24 um at 40%
+and 55% of the new die (x = 106.5 um, y = 113.2 um), with the blockage and obstructions of 1.0. The lanes must not
+crowd its edges, where wires on M1 to M4 have to go round it. In the first placement (r15) a ring 12 um wide around it
+holds cells at 42% density, against 39% over the core outside the macros, and 24 of the 4,704 lane flops. Most flops
+in the ring belong to the offset -2 row filter (373), whose history feeds lanes on both sides of the keep-out.
+
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must come within 5% of the period before the
+tree. The first placement missed it by 72 ps: the row filter's history register drives the vertical filters of up to
+three lanes, and the timing-driven placer left that fanout on its smallest cells (an ``INVxp33`` driving five loads at
+190 ps slew, then an ``AOI22xp33``). The path is 42 um long, so the floorplan is not its cause. The derivative's
+placement therefore runs setup repair before the tree (``PLACE_SETUP_REPAIR``), which 1.0's does not, and reaches
++10 ps.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as 1.0's: ``clk_core`` enters at the middle of the south edge, the SRAM clock pins are taken off the
+net while the register tree is built and then hang on it, balanced to arrive ahead of the register mean, and the tree
+uses LVT buffers with wires estimated on M5. The farthest sink, the reference macro in the north-west corner, lies
+about 318 um from the clock pin, and the collocated register file in the north-east corner about 326 um, against
+297 um on 1.0's outline, so insertion is expected 30 to 45 ps above 1.0's 261 ps at SS, within the 350 ps target. The
+SRAM clocks aim 8 ps ahead of the register mean and must stand within 22 ps of that aim, as in 1.0, so the macros add
+at most 30 ps to the register tree's own spread within the 80 ps skew target.
+
+The ``clk_core`` tree reaches 16,324 sinks: 16,135 scan flops, the two flops of the core reset synchronizer, the first
+stage of the request synchronizer, 168 spare flops and 18 macro clock pins, since the collocated register file has a
+write clock and a read clock. Both of its pins hang on one buffer. The ``clk_ctl`` tree reaches 124: the 120 flops of
+its chain, the two flops of the control reset synchronizer and the first stages of the acknowledge and core reset
+synchronizers. The clock figures and the per-macro report read every macro clock pin.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps 1.0's straps and pitches, which the drop split of 1.0 sized level by level. The cells' power grows with
+the lanes while the macros' stays, and the die grows by 13%, so the power density and the drop are expected near 1.0's
+1.26%. The split by level (``make lanes8-ir-split``) is solved on the derivative's first whole sign-off run, and its
+figures are given in its run record.
+
+Scan chains
+~~~~~~~~~~~
+
+The derivative keeps 36 chains, so its scan ports are those of 1.0 and no pin is added. The flow swaps 16,255 flops and
+stitches them into 35 chains of 461 flops on ``clk_core`` and one of 120 flops on ``clk_ctl``. The control port's two
+registers that release 1.1 built from spare flops, the abandoned flag and the second stage of the core reset's
+synchronizer, are ordinary registers here and sit on the ``clk_ctl`` chain. Seven functional flops stay off the
+chains: the four reset synchronizer flops and the first stages of the request, acknowledge and core reset
+synchronizers. The 168 spare flops are on no chain either, as in 1.0. They all hang on ``clk_core``, and an ECO that
+needs a control-clock register moves one to a ``clk_ctl`` leaf net, as release 1.1 did.
