@@ -98,7 +98,7 @@ eco-route-diff-bad: eco-layout
 	@echo "eco-route-diff-bad: caught"
 
 # picture of the ECO around the spare gates that it used, with the rerouted nets' wiring by layer
-ECO_PICTURE_WINDOW := 214 4 246 68
+ECO_PICTURE_WINDOW := 214 4 246 70
 doc/images/eco1.png: eco-layout scripts/eco_picture.py scripts/picture_layout.py
 	@mkdir -p $(@D)
 	$(call stream,scripts/eco_picture.py,-rd def_file=$(ECO_BUILD)/layout/final.def -rd "lefs=$(STREAM_LEFS)" \

@@ -87,11 +87,13 @@ for layer, x1, y1, x2, y2 in segments:
 for cluster, (x1, y1, x2, y2) in sorted(clusters.items()):
     if any(name.startswith(cluster + "_") for name in used):
         picture.text(labels, cluster, x1, y2 + 0.3, 0.8)
+# two short lines, since the window is only 32 um wide
 legend_y = top - 1.5
-picture.text(labels, "red: spares used; outline: free; wires by layer", left + 0.5,
-             legend_y, 0.9)
+picture.text(labels, "red: spares used", left + 1.0, legend_y, 0.9)
+legend_y -= 1.3
+picture.text(labels, "outline: free; wires by layer", left + 1.0, legend_y, 0.9)
 for index, layer in enumerate(sorted(layer_colors)):
-    x = left + 0.5 + index * 3.2
+    x = left + 1.0 + index * 3.2
     picture.box(wire_styles[layer], x, legend_y - 1.6, x + 1.0, legend_y - 0.8)
     picture.text(labels, layer, x + 1.2, legend_y - 1.6, 0.8)
 
