@@ -61,7 +61,7 @@ $(eval $(call stage,2_macros,macros,$(LAYOUT)/1_floorplan.odb,MACRO_CHANNEL MACR
 $(eval $(call stage,3_pins,pins,$(LAYOUT)/2_macros.odb,PIN_EDGE_MARGIN EAST_PINS_FROM EAST_PINS_TO CLOCK_ENTRY_X CLOCK_PIN_SPACING))
 $(eval $(call stage,4_scan_swap,scan_swap,$(LAYOUT)/3_pins.odb,))
 $(eval $(call stage,5_taps,taps,$(LAYOUT)/4_scan_swap.odb,TAP_CELL TAP_PITCH ROW_MIN_SITES))
-$(eval $(call stage,6_pdn,pdn,$(LAYOUT)/5_taps.odb,PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_MESH_PITCH PDN_MACRO_WIDTH PDN_MACRO_PITCH))
+$(eval $(call stage,6_pdn,pdn,$(LAYOUT)/5_taps.odb,PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_MESH_PITCH PDN_MACRO_WIDTH PDN_MACRO_PITCH PDN_VERTICAL_OFFSET))
 $(eval $(call stage,7_global_place,global_place,$(LAYOUT)/6_pdn.odb,PLACE_DENSITY CELL_PAD FLOW_THREADS,constraints/func.sdc))
 $(eval $(call stage,8_scan_stitch,scan_stitch,$(LAYOUT)/7_global_place.odb,SCAN_CHAIN_LIMIT SCAN_BAND_HEIGHT,constraints/func.sdc))
 $(eval $(call stage,8_spares,spares,$(LAYOUT)/8_scan_stitch.odb,))

@@ -8,3 +8,9 @@ export CORE_ROWS := 746
 
 # detailed placement
 export PLACE_SETUP_REPAIR := 1
+
+# power grid
+# With 1.0's offset the last VDD strap of M7 and M9 stands at the west edge of the collocated register file in the
+# north-east corner, and its far side is fed over 6 um of M6 (2.50% drop on VDD, r16). 4 um more puts a VDD and a VSS
+# strap of both layers over it, and leaves a pair over the west macros.
+export PDN_VERTICAL_OFFSET := 6.0

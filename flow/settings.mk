@@ -42,6 +42,8 @@ export PDN_M7_PITCH := 10.8
 export PDN_MESH_PITCH := 10.8
 export PDN_MACRO_WIDTH := 0.216
 export PDN_MACRO_PITCH := 2.16
+# offset of the first M7 and M9 strap pair from the core's west edge
+export PDN_VERTICAL_OFFSET := 2.0
 
 # global placement
 export PLACE_DENSITY := 0.62
