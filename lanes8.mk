@@ -107,3 +107,14 @@ lanes8-pictures: lanes8-gds
 	$(LANES8_MAKE) doc/images/lanes8_floorplan.png doc/images/lanes8_routed.png FLOORPLAN_PICTURE=doc/images/lanes8_floorplan.png \
 	  ROUTED_PICTURE=doc/images/lanes8_routed.png
 endif
+
+ifndef LAYOUT_SETTINGS
+# routed timing in both modes at both corners, and the static drop split by level on the power of the derivative's
+# whole sign-off run
+.PHONY: lanes8-routed-reports lanes8-ir-split
+lanes8-routed-reports: lanes8-gds
+	$(LANES8_MAKE) routed-reports
+
+lanes8-ir-split: lanes8-gds
+	$(LANES8_MAKE) ir-split IR_RUN=$(LANES8_SIGNOFF_RUN)
+endif
