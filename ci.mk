@@ -44,13 +44,15 @@ ci-eco: eco-layout
 	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(BUILD)/signoff/frozen_eco
 
 # the eight-lane derivative: front checks on its patched copy, its flow through placement with the floorplan and scan
-# check and their bad cases, sign-off's early check, and the equivalence of its placed netlist to the patched RTL
+# check and their bad cases, sign-off's early check, the equivalence of its placed netlist to the patched RTL, and the
+# proofs of its surviving mutants with their bad cases
 ci-front-lanes8: lanes8-sources
 	signoff run $(LANES8_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front_lanes8
 
 ci-lanes8: ci-front-lanes8 lanes8-place
 	$(LANES8_MAKE) ci-flow
 	$(LANES8_MAKE) equivalence
+	$(MAKE) mutant-proofs-lanes8 mutant-proofs-lanes8-bad
 
 # the whole sign-off from a clean checkout: layout to GDS, hand-off views, the sign-off command and the own checks
 .PHONY: signoff own-checks

@@ -82,3 +82,98 @@ mutant-proofs-long:
 	pids=""; $(foreach name,$(UNDECIDED_MUTANTS),( $(call mutant_run_long,$(name)) ) > $(MUTANT_PROOFS)/long_$(name).log 2>&1 & pids="$$pids $$!";) \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	cat $(MUTANT_PROOFS)/long_*.log; exit $$failed
+
+ifndef LAYOUT_SETTINGS
+# The eight-lane derivative's survivors, on copies of its patched RTL, which these targets read and never rebuild.
+# Three are proved by miters of the changed module against the original, both taken from the copies with their
+# modules renamed, and bit 62 of the collocated word as above.
+# sby runs the miters, as the equivalence tool gave no answer on such proofs (one here after 668 s, 1.0's up to 6,725 s)
+LANES8_MUTANT_PROOFS := $(BUILD)/mutant_proofs_lanes8
+LANES8_MUTANT_PATCHES := $(MUTANT_PATCHES)/lanes8
+LANES8_PROOF_FILES = $(patsubst $(LANES8_BUILD)/%,%,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("$(LANES8_DESIGN)"))["files"]))')) macros/fakeregfile_64x64.sv
+LANES8_PROVED_MITERS := lower_magnitude_valid_stuck lower_magnitude_row_stuck lane_valid_reset_stuck
+LANES8_DIFFERING_MITERS := block_valid_stuck row_valid_reset_stuck
+LANES8_PROVED_MUTANTS := collocated_word_bit62
+LANES8_DIFFERING_MUTANTS := collocated_word_inter
+
+# harness of each miter
+LANES8_HARNESS_lower_magnitude_valid_stuck := satd
+LANES8_HARNESS_lower_magnitude_row_stuck := satd
+LANES8_HARNESS_block_valid_stuck := satd
+LANES8_HARNESS_lane_valid_reset_stuck := lane
+LANES8_HARNESS_row_valid_reset_stuck := lane
+
+# modules that a harness renames in both copies, and files that it reads from the original copy as they are
+LANES8_RENAMED_satd := fme_satd
+LANES8_RENAMED_lane := fme_lane fme_satd
+LANES8_SHARED_lane := rtl/fme_pkg.sv rtl/fme_reset_sync.sv rtl/fme_clock_gate.sv rtl/fme_filter_taps.sv \
+  rtl/fme_vertical_filter.sv macros/ICGx1_ASAP7_75t_L.sv
+
+# $(call lanes8_copy,NAME,PATCH): the derivative's rtl/ and macros/ copied, with PATCH applied if one is given
+define lanes8_copy
+rm -rf $(LANES8_MUTANT_PROOFS)/copies/$(1) && mkdir -p $(LANES8_MUTANT_PROOFS)/copies/$(1) && \
+cp -r $(LANES8_BUILD)/rtl macros $(LANES8_MUTANT_PROOFS)/copies/$(1)/ \
+$(if $(2),&& patch -s -p1 -d $(LANES8_MUTANT_PROOFS)/copies/$(1) < $(2))
+endef
+
+# $(call lanes8_rename,HARNESS,SUFFIX): sed that gives the harness's modules the suffix
+lanes8_rename = sed $(foreach module,$(LANES8_RENAMED_$(1)),-e 's/\<$(module)\>/$(module)_$(2)/g')
+
+# $(call lanes8_miter,NAME,STATUS): the miter of a patch in a folder of its own, run by sby one task at a time with
+# one thread each; a line per task, and a failure unless every task ends in STATUS, where FAIL must leave a trace
+define lanes8_miter
+$(call lanes8_copy,$(1),$(LANES8_MUTANT_PATCHES)/$(1).patch) && \
+folder=$(LANES8_MUTANT_PROOFS)/miters/$(1) && rm -rf $$folder && mkdir -p $$folder && \
+$(foreach module,$(LANES8_RENAMED_$(LANES8_HARNESS_$(1))), \
+  $(call lanes8_rename,$(LANES8_HARNESS_$(1)),original) $(LANES8_MUTANT_PROOFS)/copies/original/rtl/$(module).sv \
+    > $$folder/$(module)_original.sv && \
+  $(call lanes8_rename,$(LANES8_HARNESS_$(1)),mutant) $(LANES8_MUTANT_PROOFS)/copies/$(1)/rtl/$(module).sv \
+    > $$folder/$(module)_mutant.sv &&) \
+cp $(addprefix $(LANES8_MUTANT_PROOFS)/copies/original/,$(LANES8_SHARED_$(LANES8_HARNESS_$(1)))) \
+  $(LANES8_MUTANT_PATCHES)/$(LANES8_HARNESS_$(1))_miter.sv \
+  $(LANES8_MUTANT_PATCHES)/$(LANES8_HARNESS_$(1)).sby $$folder/ && \
+(cd $$folder && sby -j 1 --prefix proof -f $(LANES8_HARNESS_$(1)).sby > sby.log 2>&1; true) && \
+missed=0 && for configuration in $$folder/proof*/config.sby; do \
+  run=$$(dirname $$configuration); \
+  task=$$(basename $$run | sed 's/^proof_*//'); \
+  status=$$(cut -d' ' -f1 $$run/status 2>/dev/null); \
+  echo "$(1)$${task:+ ($$task)}: $${status:-no status} after $$(cut -d' ' -f3 $$run/status 2>/dev/null) s"; \
+  if [ "$$status" != $(2) ] || { [ $(2) = FAIL ] && [ ! -f $$run/engine_0/trace.vcd ]; }; then \
+    tail -n 5 $$folder/sby.log; missed=1; \
+  fi; \
+done && [ $$missed = 0 ]
+endef
+
+# $(call lanes8_mutant_run,NAME): a patch of 1.0 on the derivative's copy, through the equivalence proof
+lanes8_mutant_run = $(call prove_mutant,$(LANES8_MUTANT_PROOFS)/runs/$(1),$(LANES8_MUTANT_PROOFS)/copies/original, \
+  $(LANES8_MUTANT_PROOFS)/copies/$(1),$(call mutant_boxes,$(1)),$(LANES8_PROOF_FILES))
+
+.PHONY: mutant-proofs-lanes8 mutant-proofs-lanes8-bad
+
+# every proof is tried, and the target fails unless each one is proved
+mutant-proofs-lanes8:
+	@test -d $(LANES8_BUILD)/rtl || { echo "mutant-proofs-lanes8: no $(LANES8_BUILD)/rtl (make lanes8-sources)"; exit 1; }
+	@$(call lanes8_copy,original)
+	@failed=0; \
+	$(foreach name,$(LANES8_PROVED_MITERS),$(call lanes8_miter,$(name),PASS) || failed=1;) \
+	$(foreach name,$(LANES8_PROVED_MUTANTS),start=$$(date +%s); status=0; \
+	  $(call lanes8_copy,$(name),$(MUTANT_PATCHES)/$(name).patch) || exit 1; \
+	  $(call lanes8_mutant_run,$(name)) || status=$$?; \
+	  echo "$(name): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 0 ]; then failed=1; fi;) \
+	exit $$failed
+
+# every bad twin must end in a proved difference, a trace from sby or exit 1 from the equivalence proof
+mutant-proofs-lanes8-bad:
+	@test -d $(LANES8_BUILD)/rtl || { echo "mutant-proofs-lanes8-bad: no $(LANES8_BUILD)/rtl (make lanes8-sources)"; exit 1; }
+	@$(call lanes8_copy,original)
+	@failed=0; \
+	$(foreach name,$(LANES8_DIFFERING_MITERS),$(call lanes8_miter,$(name),FAIL) || failed=1;) \
+	$(foreach name,$(LANES8_DIFFERING_MUTANTS),start=$$(date +%s); status=0; \
+	  $(call lanes8_copy,$(name),$(MUTANT_PATCHES)/$(name).patch) || exit 1; \
+	  $(call lanes8_mutant_run,$(name)) || status=$$?; \
+	  echo "$(name): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 1 ]; then failed=1; fi;) \
+	exit $$failed
+endif
