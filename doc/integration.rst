@@ -210,8 +210,11 @@ Eight-lane derivative
 
 The eight-lane derivative (``tekapo_fme_lanes8``, planned as release 2.0) is being built and is not signed off. It has
 the ports, records, registers, clocks, modes and port budgets of release 1.1, reads 8 in ``LANES`` and 0x464D4502 in
-``ID``, and has an outline, grid, clock tree and layout of its own. Its figures come from the derivative's first
-layout (runs r15 and r16) and may change before its release.
+``ID``, and has an outline, grid, clock tree and layout of its own. Its figures come from its first layout (run r15)
+and from the layout with its M7 and M9 straps moved east, which ``make`` builds (run r17), and may change before its
+release. On the workload it draws 163.0 mW at TT, and its static drop is 1.27% on VDD and 1.44% on VSS, both at the
+collocated register file (r17, estimates). Its supply pins are the M9 straps, 24 for each net at a pitch of 10.8 um,
+each VSS strap 3.2 um west of a VDD strap, starting 4 um further east than 1.0's.
 
 Its outline is 266.17 x 205.74 um (54,761 um2), with a core of 261.85 x 201.42 um inside a 2.16 um margin. The pins
 keep their edges, layers and groups, at new spans:

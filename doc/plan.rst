@@ -581,10 +581,26 @@ synchronizers. The clock figures and the per-macro report read every macro clock
 Power grid
 ~~~~~~~~~~
 
-The grid keeps 1.0's straps and pitches, which the drop split of 1.0 sized level by level. The cells' power grows with
-the lanes while the macros' stays, and the die grows by 13%, so the power density and the drop are expected near 1.0's
-1.26%. The split by level (``make lanes8-ir-split``) is solved on the derivative's first whole sign-off run, and its
-figures are given in its run record.
+The grid keeps 1.0's straps, widths and pitches, which the drop split of 1.0 sized level by level. The cells' power
+grows with the lanes while the macros' stays, and the die grows by 13%, so the power density stays near 1.0's. What
+the new width changes is where the M7 and M9 straps fall at the east edge. With 1.0's offset the last VDD strap of
+both layers stands at the west edge of the collocated register file in the north-east corner, and its far side is fed
+over 6 um of M6: the first whole run (r16) read 2.50% on VDD there. The split by level (``make lanes8-ir-split``, on
+that run's power) put 11.5 mV of the 17.5 mV between M7 and M6. The derivative's M7 and M9 straps therefore start 4 um
+further east (``PDN_VERTICAL_OFFSET``), which puts a VDD and a VSS strap of both layers over the file and still leaves
+a pair over the west macros.
+
+=============================  ===================  ===================
+Worst drop, collocated file    VDD                  VSS
+=============================  ===================  ===================
+1.0's offset (r16)             17.5 mV, 2.50%       8.5 mV, 1.22%
+offset 4 um east (r17)         8.9 mV, 1.27%        10.1 mV, 1.44%
+=============================  ===================  ===================
+
+On the new grid, of the VSS drop at the file 4.5 mV lies between M7 and M6, 2.4 mV between M8 and M7 and 1.8 mV in
+the M5 straps and the macro's pins. The worst cell, in the north band, drops 5.9 mV (0.84%), nearly all in its M1 and
+M2 rails. The split and sign-off's check agree to 0.01 mV. The drop is an estimate, since the macros' power is the
+specification's.
 
 Scan chains
 ~~~~~~~~~~~

@@ -31,6 +31,12 @@ cells added, removed, resized or moved, 35 nets rerouted), then passed the own c
 (`runs/r13_release.rst`). The ECO's figures of record come from run r12 (`runs/r12_eco.rst`). One row of the project's
 own stays in `signoff/pending`, outside the sign-off items: three surviving mutants.
 
+The eight-lane derivative, `tekapo_fme_lanes8` (planned as release 2.0), is being built and is not signed off. It is
+release 1.1 with `LANES` = 8 (`lanes8/rtl.patch` on the patched copy), on its own outline of 266.17 x 205.74 um with
+its own grid, clock tree and layout (`flow/lanes8.mk`), and its own sign-off configuration
+(`signoff/tekapo_fme_lanes8.toml`). Its first layout (run r15) and its first whole sign-off run (r16) are recorded in
+`runs/`; see Eight-lane derivative below.
+
 ## Targets
 
 Figures of 1.0 come from its release run r10 (commit `511269f`), those of 1.1 from run r12 (commit `7a4e9a1`) on the
@@ -99,10 +105,61 @@ DRC runs on 104 of the die's 520 windows, and 73,553 markers in 15 rules that st
 the kit has no LVS deck, so LVS traces metal to the cells' pins and extracts no device; the macros are black boxes in
 DRC and LVS; 1.0's `faults` check has nothing to judge, while the ECO's judges the planted 1.0 control port.
 
+## Eight-lane derivative
+
+The derivative is built from the sources of this checkout by `make lanes8-gds` into `build/lanes8`. Its figures come
+from run r15 (its first layout, sources of commit `cca7b83`), the first whole sign-off run r16 on that layout, and
+run r17 on the layout with the M7 and M9 straps moved 4 um east (commit `434f20b`), which `make` now builds byte for
+byte. It is not signed off.
+
+r16 printed `SIGNOFF FAIL tekapo_fme_lanes8 (not signed off): 28 passed; failed: ir, record; not applicable: frozen,
+antenna, rebuilt, levels` after 3 h 10 min at four jobs, with the `rtl` check passing in 11,192 s and the run's
+processes peaking at 31.5 GB. r17 passed every check that it ran but `record`; it did not run `rtl`, whose three
+hours the session could not hold again, and the project's equivalence check proved its final netlist equal to the
+RTL instead (`runs/r16_lanes8_signoff.rst`).
+
+| Target | Specification | Derivative |
+|---|---|---|
+| Setup and hold at SS with OCV, hold at FF | no negative slack, both modes | setup +13.2 ps, hold +6.6 ps (r16); setup +15.1 ps, hold +6.5 ps (r17) |
+| Static IR drop | at most 2% per rail | 2.50% VDD (r16, failed); 1.27% VDD, 1.44% VSS with the moved straps (r17) (e) |
+| SLVT share of cells | at most 32% | 17.1% (r17; 21.9% in r15) |
+| Clock insertion delay, `clk_core` | at most 350 ps | 269.9 ps SS, 166.1 ps FF (r17) |
+| Skew across flops and SRAM clock pins | at most 80 ps | 59.1 ps SS, 31.4 ps FF (r17) (e) |
+| Hold buffers | under 10% of cell area | 2.55% (r17) |
+| Half-to-quarter turnaround | at most 8 cycles | 5 cycles (bench, r16) |
+| 16x16 PU cycles | at most 176 with eight lanes | 167 cycles (bench, r16) |
+| Power on the workload, TT | none | 163.4 mW (r16), 163.0 mW (r17) (e) |
+| Cells | planned 127,000 | 99,839 at synthesis (r15); 114,599 placed and routed (r17) |
+| Die area | not yet a goal | 54,761 um2 (266.17 x 205.74 um) |
+
+Closed for the derivative: its patched sources and eight-lane vectors; the plan's section (outline, floorplan, cycle
+budget, clock tree, grid and its drop split, scan chains), the interface and integration notes; its design review (L1
+to L5); the synthesis count and the fixed outline; the layout to GDS; the own checks with their bad cases on both
+layouts (r15, r17); the floorplan and routed pictures; the first whole sign-off run (r16) and its pending rows; the
+drop fixed by the moved straps (r17); the figures of record in `runs/signoff.csv` (r17); the proofs of four of its five
+surviving mutants; and CI with its front checks, flow through placement, early check, floorplan and scan check,
+equivalence and mutant proofs.
+
+Open for the derivative:
+
+- No whole run has judged the layout that `make` now builds: r17 left out `rtl` (and `coverage`, `mutants` and
+  `faults`, whose sources r16 judged). Its pending rows for `ir` and `record` go once such a run passes them.
+- Bit 8 of the half-stage predictor index survives in the derivative's draw as in 1.0's, traced by hand as unreachable
+  but without a proof from committed files (`signoff/pending`).
+- The outline is not yet a locked goal; the release issue adds it.
+- `make signoff` covers 1.0 and 1.1 only. The derivative's whole run is `make lanes8-signoff`, and the plan for
+  signing off all three configurations within a session's six hours is in `runs/r16_lanes8_signoff.rst`.
+
+Weaknesses of the derivative's checks: the `rtl` check rested 2,185 of 50,393 compare points on random cycles (r16);
+DRC ran on 114 of the die's 567 windows; LVS traces metal to the cells' pins and extracts no device; the mutant miters
+start both copies from zeros, so equal but arbitrary power-up states are not covered; r16 shared the machine with CI,
+r17 and the own checks, so its times and memory are upper bounds, and its processes' memory was sampled from 13
+minutes after its start.
+
 ## Tools
 
-The sign-off command `signoff` (configured in `signoff/tekapo_fme.toml` for 1.0 and `signoff/tekapo_fme_eco1.toml`
-for 1.1, each with its locked limits) is the project's sign-off, and the project needs it installed. The synthesis,
+The sign-off command `signoff` (configured in `signoff/tekapo_fme.toml` for 1.0, `signoff/tekapo_fme_eco1.toml`
+for 1.1 and `signoff/tekapo_fme_lanes8.toml` for the eight-lane derivative, each with its locked limits) is the project's sign-off, and the project needs it installed. The synthesis,
 layout, simulation and equivalence tools, their versions and which one runs each step are listed in
 `tools/README.rst`. The flow also uses OpenROAD (extraction for the hand-off views and the drop split), Verilator,
 KLayout and Python 3.
@@ -112,6 +169,16 @@ KLayout and Python 3.
 The test command, which CI runs through `.ci/run`:
 
     make ci
+
+It runs two sides at once, each with its own log in `build/ci`:
+
+| Configuration | What CI runs |
+|---|---|
+| 1.0 | the model's self-checks and the vectors of both lane counts against a fresh generation; the sign-off command's lock, design, bench, coverage and mutants; the flow through placement with placed timing, the floorplan and scan check and its bad cases, the outline check and the early check; equivalence of the placed netlist; scan shift and the four-state reset with their bad cases; the collocated-word proof and its bad cases |
+| 1.1 | lock, design, bench, coverage and mutants on the patched copy; the 1.0 layout to its final DEF with the md5 check, the ECO stage, the floorplan and spare check and the route record with their bad cases, and `[frozen]` |
+| eight-lane derivative | lock, design, bench, coverage and mutants on its patched copy; its flow through placement with placed timing, the floorplan and scan check and its bad cases, the outline check and the early check; equivalence of its placed netlist; the proofs of four surviving mutants and their bad cases |
+
+A fresh clone of `3d34aa6` passed CI in 22 min 7 s while a whole sign-off run and other jobs loaded the machine.
 
 | Target | Builds |
 |---|---|
@@ -129,6 +196,11 @@ The test command, which CI runs through `.ci/run`:
 | `make mutant-proofs`, `make mutant-proofs-long` | the proof of the collocated-word survivor; the three-hour proofs of the three undecided survivors |
 | `make ir-split` | the static drop at the worst places split by grid level, from a sign-off run |
 | `make ci-flow` | placement, placed timing, the floorplan and scan check and the early sign-off check |
+| `make lanes8-sources` | the eight-lane derivative's patched copy in `build/lanes8` (RTL, bench, design description) |
+| `make lanes8-synth`, `make lanes8-place`, `make lanes8-gds` | the derivative's synthesis, placement and routed layout with GDS in `build/lanes8` |
+| `make lanes8-own-checks`, `make lanes8-pictures` | the own checks on the derivative's layout with their bad cases; its floorplan and routed pictures in `doc/images` |
+| `make lanes8-routed-reports`, `make lanes8-ir-split` | the derivative's routed timing, and its drop split by level from its whole run |
+| `make lanes8-signoff` | the sign-off command's whole run on the derivative, with its wall time and sampled memory |
 | `python3 model/generate.py` | the test vectors in `tests/cases` from the reference model |
 
 To rebuild every hand-off view from a clean checkout, make `build/` a link to an empty folder outside the checkout
@@ -144,4 +216,6 @@ sign-off run checks.
   (generated).
 - `doc/design_review.rst`: review findings, their fixes and the tests that cover them.
 - `doc/release_notes.rst`: what releases 1.0 and 1.1 hold, the ECO, and the known limitations.
+- `doc/plan.rst`, section Eight-lane derivative: the derivative's outline, floorplan, cycle budget, clock tree, grid and
+  scan chains.
 - `runs/index.rst`: the table of runs, with a record of each run that decided something.
