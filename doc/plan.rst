@@ -561,6 +561,10 @@ three lanes, and the timing-driven placer left that fanout on its smallest cells
 placement therefore runs setup repair before the tree (``PLACE_SETUP_REPAIR``), which 1.0's does not, and reaches
 +10 ps.
 
+.. figure:: images/lanes8_floorplan.png
+
+   The derivative's placed floorplan, with the cells coloured by unit (r15).
+
 Clock tree
 ~~~~~~~~~~
 
