@@ -178,7 +178,9 @@ It runs two sides at once, each with its own log in `build/ci`:
 | 1.1 | lock, design, bench, coverage and mutants on the patched copy; the 1.0 layout to its final DEF with the md5 check, the ECO stage, the floorplan and spare check and the route record with their bad cases, and `[frozen]` |
 | eight-lane derivative | lock, design, bench, coverage and mutants on its patched copy; its flow through placement with placed timing, the floorplan and scan check and its bad cases, the outline check and the early check; equivalence of its placed netlist; the proofs of four surviving mutants and their bad cases |
 
-A fresh clone of `3d34aa6` passed CI in 22 min 7 s while a whole sign-off run and other jobs loaded the machine.
+A fresh clone of `ec1d534` passed CI in 15 min 31 s, and one of `3d34aa6` in 22 min 7 s while a whole sign-off run
+loaded the machine. One of `be0ed40` stopped in the sign-off command's own mutants check, which could not start a
+bench script (`prlimit: ... Text file busy`), a race inside the command that the next run did not meet.
 
 | Target | Builds |
 |---|---|
