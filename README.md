@@ -146,7 +146,7 @@ Open for the derivative:
   `faults`, whose sources r16 judged). Its pending rows for `ir` and `record` go once such a run passes them.
 - Bit 8 of the half-stage predictor index survives in the derivative's draw as in 1.0's, traced by hand as unreachable
   but without a proof from committed files (`signoff/pending`).
-- The outline is not yet a locked goal; the release issue adds it.
+- The outline is not yet a locked goal; it joins the locked limits at the derivative's release.
 - `make signoff` covers 1.0 and 1.1 only. The derivative's whole run is `make lanes8-signoff`, and the plan for
   signing off all three configurations within a session's six hours is in `runs/r16_lanes8_signoff.rst`.
 
