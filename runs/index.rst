@@ -24,8 +24,8 @@ r13    1.0 in the 1.1 release run       sign-off, PASS    +25.6     0          +
 r14    1.1 ECO, release bars            sign-off, PASS    +23.6     0          +6.5      n/a         0      10,729
 r15    eight lanes, first layout        GDS               -71.9 /   -6.5 / 0   +7.7      8 tracks    0      13,886
                                                           +17.1
-r16    eight lanes, whole sign-off      sign-off, FAIL    met       0          met       8 tracks    0      13,886
-r17    eight lanes, straps moved east   sign-off but rtl  +14.5     0          +7.3      6 tracks    0      13,886
+r16    eight lanes, whole sign-off      sign-off, FAIL    +13.2     0          +6.6      8 tracks    0      13,886
+r17    eight lanes, straps moved east   sign-off but rtl  +15.1     0          +6.5      6 tracks    0      13,886
 =====  ===============================  ================  ========  =========  ========  ==========  =====  ===========
 
 In r04 the first WNS and TNS are at placement and the second after routing and the ECO. In r05 the sign-off command's
@@ -39,6 +39,7 @@ routing it changes on 35 nets only; its cell area is the ECO's synthesis, like 1
 r15 to r17 are the eight-lane derivative (``tekapo_fme_lanes8``). In r15 the first WNS and TNS are at placement
 before the setup repair that the derivative's placement now runs, and the second after routing and the ECO round on the
 flow's extraction; its overflow is global routing's last, which detailed routing cleared. r16 is the sign-off command's
-whole run on r15's layout, which failed the static drop on VDD (2.50%) and passed its slack check in both modes at every
-corner (``r16_lanes8_signoff.rst``). r17 is the layout with the M7 and M9 straps moved 4 um east, judged by the sign-off
-command without ``rtl`` and by the own checks; its WNS and hold are the flow's extraction (``r16_lanes8_signoff.rst``).
+whole run on r15's layout, which failed the static drop on VDD (2.50%) and the record check (no rows yet), and passed
+its slack check in both modes at every corner (``r16_lanes8_signoff.rst``). r17 is the layout with the M7 and M9 straps
+moved 4 um east, judged by the sign-off command without ``rtl`` and by the own checks (same record). In r16 and r17 WNS
+and hold are the sign-off command's worst setup at SS and worst hold at FF.
