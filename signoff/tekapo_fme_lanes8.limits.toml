@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
-# planned cells: twice the eight-lane estimate of about 127,000
-cells = 254000
+# planned cells: twice the 99,839 of the eight-lane first synthesis (run r15)
+cells = 200000
 
 [limits]
 ir_drop_pct = 2.0
@@ -110,3 +110,9 @@ max = 176
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 8
+
+# The outline that 53% starting utilization gives the eight-lane first synthesis: 266.17 x 205.74 um.
+[[goal]]
+figure = "die_area_um2"
+min = 54400
+max = 54800
