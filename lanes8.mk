@@ -118,3 +118,43 @@ lanes8-routed-reports: lanes8-gds
 lanes8-ir-split: lanes8-gds
 	$(LANES8_MAKE) ir-split IR_RUN=$(LANES8_SIGNOFF_RUN)
 endif
+
+ifndef LAYOUT_SETTINGS
+# The derivative's hand-off views in $(LANES8_BUILD)/views, as for 1.0 (Makefile and handoff.mk): routed database and
+# DEF, GDS, LEF, Liberty at SS and FF and SPEF at each corner (one corner a session), final netlist and the
+# constraints of both modes; then their sizes and sums for the release record, and the pin map by edge, layer and order.
+.PHONY: lanes8-views lanes8-view-manifest lanes8-pin-map
+lanes8-views: lanes8-gds
+	$(LANES8_MAKE) views
+
+lanes8-view-manifest: lanes8-views
+	$(LANES8_MAKE) view-manifest
+
+lanes8-pin-map: lanes8-views
+	$(LANES8_MAKE) pin-map
+endif
+
+ifndef LAYOUT_SETTINGS
+# The derivative's release run, on a clean checkout of its own: views, the whole sign-off run under the release bars
+# (lanes8-signoff with --release, four jobs), the own checks on the layout, the equivalence of the final netlist and
+# the mutant proofs, then the view sums and the pin map with their bad cases.
+# It is the second half of the release's sign-off; make signoff (1.0 and 1.1) is the first. The two do not fit one
+# machine's memory together, nor one after the other in a session: see the README.
+.PHONY: signoff-lanes8
+signoff-lanes8: lanes8-views
+	$(MAKE) --no-print-directory lanes8-signoff LANES8_SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory lanes8-own-checks
+	$(LANES8_MAKE) equivalence EQUIVALENCE_STAGE=final
+	$(MAKE) --no-print-directory mutant-proofs-lanes8 mutant-proofs-lanes8-bad
+	$(MAKE) --no-print-directory lanes8-view-manifest
+	$(MAKE) --no-print-directory lanes8-pin-map
+	$(LANES8_MAKE) view-manifest-bad pin-map-bad
+endif
+
+ifndef LAYOUT_SETTINGS
+# the derivative's per-macro clock report into its own document, with the run that made it named:
+# make lanes8-macro-clock-doc MACRO_CLOCK_RUN=r18
+.PHONY: lanes8-macro-clock-doc
+lanes8-macro-clock-doc: lanes8-gds
+	$(LANES8_MAKE) macro-clock-doc MACRO_CLOCK_DOC=doc/macro_clock_lanes8.rst
+endif

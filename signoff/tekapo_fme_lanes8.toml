@@ -142,6 +142,20 @@ what = "unread_input"
 names = ["motion_data[57]", "motion_data[58]", "motion_data[59]", "motion_data[60]", "motion_data[61]", "motion_data[62]", "motion_data[63]", "pu_data[60]", "pu_data[61]", "pu_data[62]", "pu_data[63]"]
 reason = "reserved bits of the write-back and PU records, which the interface sets to 0 and the block does not read"
 
+# the derivative's committed abstract and timing models (make lanes8-views), named one by one, since views/ also
+# holds 1.0's and 1.1's
+[[rebuilt]]
+committed = "views/tekapo_fme_lanes8.lef"
+built = "build/lanes8/views/tekapo_fme.lef"
+
+[[rebuilt]]
+committed = "views/tekapo_fme_lanes8_slow.lib"
+built = "build/lanes8/views/tekapo_fme_slow.lib"
+
+[[rebuilt]]
+committed = "views/tekapo_fme_lanes8_fast.lib"
+built = "build/lanes8/views/tekapo_fme_fast.lib"
+
 # The 1.0 control port planted into the eight-lane copy must fail the control port's bench runs.
 [[fault]]
 patch = "tests/faults/control_port_1_0_lanes8.patch"
