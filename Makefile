@@ -231,6 +231,7 @@ include handoff.mk
 include eco.mk
 include lanes8.mk
 include checks.mk
+include docs.mk
 
 # the fixed outline must refuse a netlist over the utilization limit
 outline-bad: $(SYNTH)/synth.v

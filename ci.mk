@@ -18,7 +18,7 @@ ci:
 	  [ "$$(cat $(CI_LOGS)/$$side.status)" = 0 ] || status=1; \
 	done; exit $$status
 
-ci-released: ci-model ci-front ci-flow equivalence scan-shift reset-sim reset-sim-bad scan-shift-bad mutant-proofs \
+ci-released: ci-model check-docs check-docs-bad ci-front ci-flow equivalence scan-shift reset-sim reset-sim-bad scan-shift-bad mutant-proofs \
   mutant-proofs-bad ci-front-eco ci-eco
 
 # reference model self-checks, and the committed vectors of both lane counts against a fresh generation

@@ -51,7 +51,7 @@ lanes8-gds: lanes8-synth
 	$(LANES8_MAKE) gds
 
 lanes8-early: lanes8-place
-	signoff run $(LANES8_SIGNOFF_CONFIG) --early $(LANES8_BUILD)/layout/9_place.def
+	signoff run $(LANES8_SIGNOFF_CONFIG) --early $(LANES8_BUILD)/layout/9_place.def --out $(LANES8_BUILD)/signoff/early_top
 
 lanes8-check-floorplan: lanes8-place
 	$(LANES8_MAKE) check-floorplan

@@ -163,7 +163,7 @@ Second review
      - ``stalls`` with random ``result_ready``; port timing at sign-off
 
 Release 1.1 review: the control port at any clock ratio
-------------------------------------------------------
+-------------------------------------------------------
 
 The planned fix was reviewed before the patch, from the specification, the interface's Control port, Registers and
 Resets sections, and a short note of the fix with its state diagram: ``request`` no longer cleared by the control reset

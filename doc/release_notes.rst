@@ -160,24 +160,24 @@ Figures
 
 Each figure names its run. Figures that rest on the macros' typical-only views are estimates (marked e).
 
-===========================================  =========================  ================================  =============
-Figure                                       Specification              Measured                          Run
-===========================================  =========================  ================================  =============
-setup and hold with OCV, both modes          no negative slack          setup +25.6 ps (func, SS),        r10
-                                                                        hold +6.4 ps (FF)
-clock insertion delay, ``clk_core``          at most 350 ps             261.3 ps at SS, 164.2 ps at FF    r10
-skew over flops and SRAM clock pins          at most 80 ps              59.5 ps at SS, 36.0 ps at FF e    r10
-worst hold slack at a macro input            no negative slack          21.0 ps e                         r10
-static IR drop                               at most 2% per rail        1.26% VDD, 1.24% VSS e            r10
-power on the workload, TT                    none                       155.2 mW e                        r10
-die area                                     48,000 to 48,400 um2       48,334 um2 (250.02 x 193.32 um)   r10
-DRC and LVS                                  no class of error beyond   pass, 3 of 3 and 7 of 7 items     r10
-                                             a stock block's
-half-to-quarter turnaround                   at most 8 cycles           5 cycles at every PU size         r10 (bench)
-16 x 16 PU with four lanes                   at most 304 cycles         295 cycles, RTL and final netlist r10 (bench)
-SLVT share of cells                          at most 32%                23.9%                             r10 (own)
-hold buffers                                 under 10% of cell area     2.5%                              r10 (own)
-===========================================  =========================  ================================  =============
+===========================================  =========================  =================================  =============
+Figure                                       Specification              Measured                           Run
+===========================================  =========================  =================================  =============
+setup and hold with OCV, both modes          no negative slack          setup +25.6 ps (func, SS),         r10
+                                                                        hold +6.4 ps (FF) 
+clock insertion delay, ``clk_core``          at most 350 ps             261.3 ps at SS, 164.2 ps at FF     r10
+skew over flops and SRAM clock pins          at most 80 ps              59.5 ps at SS, 36.0 ps at FF e     r10
+worst hold slack at a macro input            no negative slack          21.0 ps e                          r10
+static IR drop                               at most 2% per rail        1.26% VDD, 1.24% VSS e             r10
+power on the workload, TT                    none                       155.2 mW e                         r10
+die area                                     48,000 to 48,400 um2       48,334 um2 (250.02 x 193.32 um)    r10
+DRC and LVS                                  no class of error beyond   pass, 3 of 3 and 7 of 7 items      r10
+                                             a stock block's 
+half-to-quarter turnaround                   at most 8 cycles           5 cycles at every PU size          r10 (bench)
+16 x 16 PU with four lanes                   at most 304 cycles         295 cycles, RTL and final netlist  r10 (bench)
+SLVT share of cells                          at most 32%                23.9%                              r10 (own)
+hold buffers                                 under 10% of cell area     2.5%                               r10 (own)
+===========================================  =========================  =================================  =============
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

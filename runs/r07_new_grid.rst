@@ -9,16 +9,16 @@ its own. The function checks were left to the whole run of r08.
 Flow figures
 ------------
 
-=====================================  ===================  ===================
-Figure                                 r04 (old grid)       r07
-=====================================  ===================  ===================
-global route, setup after repair       +24.2 ps (no spares) +19.7 ps
-global route, hold after repair        +10.0 ps             +10.0 ps
-global route, tracks in use            n/a                  17%, 1 edge over
-router markers after detailed route    0                    0
-extracted setup and hold, ECO round    +17.7 ps, +8.4 ps    +22.1 ps, +7.5 ps
-worst macro-input hold, ECO round      +17.3 ps             +21.9 ps, nothing to repair
-=====================================  ===================  ===================
+=====================================  ====================  ===================
+Figure                                 r04 (old grid)        r07
+=====================================  ====================  ===================
+global route, setup after repair       +24.2 ps (no spares)  +19.7 ps
+global route, hold after repair        +10.0 ps              +10.0 ps
+global route, tracks in use            n/a                   17%, 1 edge over
+router markers after detailed route    0                     0
+extracted setup and hold, ECO round    +17.7 ps, +8.4 ps     +22.1 ps, +7.5 ps
+worst macro-input hold, ECO round      +17.3 ps              +21.9 ps, nothing to repair
+=====================================  ====================  ===================
 
 Sign-off figures
 ----------------

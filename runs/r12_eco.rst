@@ -60,50 +60,50 @@ the stage touched (22 of 1.0 and 13 new), and no other wire moved. Nets by layer
 The sign-off command
 --------------------
 
-=============  ======  ===========================================================================================
-Check          Result  Items and figures
-=============  ======  ===========================================================================================
-lock           pass    2 of 2
-design         pass    14 of 14
-bench          pass    16 of 16, twelve runs, 26.3 s together (load about 9)
-coverage       pass    3 of 3
-mutants        pass    28 of 30 (1 more proved equivalent) and 18 of 20; survivors 2, 24, 98, 108, the same four
-                       mutants as 1.0's draw
-frozen         pass    10 of 10: ports, pins, pin order, outline, placement, base layers, clock tree (the three
-                       listed flops), M8 and M9 unchanged; cells added, removed, resized, moved 0, 0, 0, 0; nets
-                       rerouted 35
-goals          fail    in the last part: 6 of 7 passed (16 x 16 PU 295 cycles, at most 304; turnaround 5, at most 8;
-                       cells added, removed, resized, moved 0 each); ``die_area_um2`` had no figure, since that
-                       part left out the placement check, which measured 48,334 um2 (48,000 to 48,400) in the third
-rebuilt        pass    3 of 3: the 1.0 LEF equals the ECO's; both ECO Liberty views equal the ones built
-size           pass    2 of 2: 76,329 cells after synthesis
-structure      pass    7 of 7, with the 11 listed unread inputs
-crossings      pass    8 of 8, the new synchronizer of the core reset among them
-equiv          pass    6 of 6, compared with scan_en = 0
-placement      pass    4 of 4
-grid           pass    7 of 7
-lvs            pass    7 of 7; no device extracted
-parasitics     pass    3 of 3
-electrical     pass    13 of 13
-slack          pass    42 of 42: setup SS +23.6, TT +143.3, FF +206.3 ps; hold SS +25.0, TT +14.8, FF +6.5 ps
-corners        pass    11 of 11
-power          pass    4 of 4: 155.2 mW at TT on the workload (estimate)
-macros         pass    15 of 15
-ir             pass    2 of 2: 8.84 mV (1.26%) VDD, 8.67 mV (1.24%) VSS at the collocated register file
-exceptions     pass    3 of 3
-constrained    pass    19 of 19
-clocks         pass    16 of 16
-sdc            pass    23 of 23
-routing        pass    6 of 6
-gatesim        pass    24 of 24: every run on the ECO's synthesis and final netlist from three random starts and
-                       all ones
-drc            pass    3 of 3 on 104 of 520 windows; 73,553 markers in 15 unjudged rules
-faults         pass    1 of 1: the 1.0 control port planted into the copy fails the 4.0 / 4.0 ns run
-antenna        n/a     the kit has no antenna rules
-levels         n/a     no hardened block
-record         n/a     the figures were written to ``runs/signoff.csv``, not compared
-rtl            not run left to the release run
-=============  ======  ===========================================================================================
+=============  =======  ===========================================================================================
+Check          Result   Items and figures
+=============  =======  ===========================================================================================
+lock           pass     2 of 2
+design         pass     14 of 14
+bench          pass     16 of 16, twelve runs, 26.3 s together (load about 9)
+coverage       pass     3 of 3
+mutants        pass     28 of 30 (1 more proved equivalent) and 18 of 20; survivors 2, 24, 98, 108, the same four
+                        mutants as 1.0's draw
+frozen         pass     10 of 10: ports, pins, pin order, outline, placement, base layers, clock tree (the three
+                        listed flops), M8 and M9 unchanged; cells added, removed, resized, moved 0, 0, 0, 0; nets
+                        rerouted 35
+goals          fail     in the last part: 6 of 7 passed (16 x 16 PU 295 cycles, at most 304; turnaround 5, at most 8;
+                        cells added, removed, resized, moved 0 each); ``die_area_um2`` had no figure, since that
+                        part left out the placement check, which measured 48,334 um2 (48,000 to 48,400) in the third
+rebuilt        pass     3 of 3: the 1.0 LEF equals the ECO's; both ECO Liberty views equal the ones built
+size           pass     2 of 2: 76,329 cells after synthesis
+structure      pass     7 of 7, with the 11 listed unread inputs
+crossings      pass     8 of 8, the new synchronizer of the core reset among them
+equiv          pass     6 of 6, compared with scan_en = 0
+placement      pass     4 of 4
+grid           pass     7 of 7
+lvs            pass     7 of 7; no device extracted
+parasitics     pass     3 of 3
+electrical     pass     13 of 13
+slack          pass     42 of 42: setup SS +23.6, TT +143.3, FF +206.3 ps; hold SS +25.0, TT +14.8, FF +6.5 ps
+corners        pass     11 of 11
+power          pass     4 of 4: 155.2 mW at TT on the workload (estimate)
+macros         pass     15 of 15
+ir             pass     2 of 2: 8.84 mV (1.26%) VDD, 8.67 mV (1.24%) VSS at the collocated register file
+exceptions     pass     3 of 3
+constrained    pass     19 of 19
+clocks         pass     16 of 16
+sdc            pass     23 of 23
+routing        pass     6 of 6
+gatesim        pass     24 of 24: every run on the ECO's synthesis and final netlist from three random starts and
+                        all ones
+drc            pass     3 of 3 on 104 of 520 windows; 73,553 markers in 15 unjudged rules
+faults         pass     1 of 1: the 1.0 control port planted into the copy fails the 4.0 / 4.0 ns run
+antenna        n/a      the kit has no antenna rules
+levels         n/a      no hardened block
+record         n/a      the figures were written to ``runs/signoff.csv``, not compared
+rtl            not run  left to the release run
+=============  =======  ===========================================================================================
 
 The record parts wrote the ECO's rows of ``runs/signoff.csv`` (``tekapo_fme_eco1``). The sampled used memory of the
 machine peaked at 30.9 GB in the slack and corner checks of the third part at ``-j 4``, while a separate ``rtl``

@@ -1,5 +1,5 @@
 r15: the eight-lane derivative's first synthesis, outline and layout
-===================================================================
+====================================================================
 
 Run r15 takes the eight-lane derivative from its first synthesis to GDS and runs the project's own checks on its
 layout. It was built in one build folder (``build/lanes8``) from the sources of commit ``cca7b83``, with

@@ -57,14 +57,15 @@ clocks         pass, 16 of 16                                  pass
 sdc            pass, 23 of 23                                  pass
 routing        pass, 6 of 6                                    pass
 drc            pass, 3 of 3, on 114 of 567 windows             pass, on 114 of 567 windows
-rtl            pass, 7 of 7, in 11,192 s; 2,185 of 50,393 points on random cycles                                       not run
-goals          pass, 2 of 2: 167 and 5 cycles                                     pass, 2 of 2
-faults         pass, 1 of 1: the 1.0 port planted fails                                    not run (sources unchanged)
-record         **error**: no row in ``runs/signoff.csv``                                    **error**: no row in ``runs/signoff.csv``
+rtl            pass, 7 of 7, in 11,192 s; 2,185 of 50,393      not run
+               points on random cycles
+goals          pass, 2 of 2: 167 and 5 cycles                  pass, 2 of 2
+faults         pass, 1 of 1: the 1.0 port planted fails        not run (sources unchanged)
+record         **error**: no row in ``runs/signoff.csv``       **error**: no row in ``runs/signoff.csv``
 frozen         not applicable: nothing frozen                  not run
 rebuilt        not applicable: no view listed                  not run
 antenna        not applicable: the kit has no antenna rules    not run
-levels         not applicable: no hardened block                                    not run
+levels         not applicable: no hardened block               not run
 =============  ==============================================  ==============================================
 
 The static drop
@@ -149,8 +150,9 @@ Whole run                  1.0 (r13)           1.1 (r14)           eight lanes (
 =========================  ==================  ==================  ==================
 jobs                       2                   2                   4
 wall time                  2 h 47 min          2 h 40 min          3 h 10 min
-``rtl`` check              9,973 s             9,418 s             11,192 s
 peak memory                44.4 GB, both runs together             31.5 GB, the run alone
+-------------------------  --------------------------------------  ------------------
+``rtl`` check              9,973 s             9,418 s             11,192 s
 =========================  ==================  ==================  ==================
 
 Plan for make signoff
