@@ -39,9 +39,21 @@ MACRO_CLOCK_DOC ?= doc/macro_clock.rst
 MACRO_CLOCK_RUN ?= unrecorded
 MACRO_CLOCK_COMMIT ?= $(shell git rev-parse --short HEAD)
 
+# With MACRO_CLOCK_SPEF_RUN set to a sign-off run's parasitics folder, the report reads that run's SPEF of each corner
+# (SS.spef, FF.spef) in place of extracting again.
+MACRO_CLOCK_SPEF_RUN ?=
+MACRO_CLOCK_PARASITICS := $(if $(MACRO_CLOCK_SPEF_RUN),the sign-off run's own extraction at each corner)
+ifeq ($(MACRO_CLOCK_SPEF_RUN),)
 $(MACRO_CLOCK)/%.spef: $(MACRO_CLOCK_INPUT).def flow/extract.tcl flow/libraries.tcl flow/design.tcl
 	@mkdir -p $(@D)
 	$(call extract_corner,$<,$*,$@,$(MACRO_CLOCK)/extract_$*.log)
+else
+$(MACRO_CLOCK)/%.spef: $(MACRO_CLOCK_INPUT).def FORCE
+	@mkdir -p $(@D)
+	@test -s $(MACRO_CLOCK_SPEF_RUN)/$(if $(filter slow,$*),SS,FF).spef \
+	  || { echo "macro-clock-report: no $(MACRO_CLOCK_SPEF_RUN)/$(if $(filter slow,$*),SS,FF).spef"; exit 1; }
+	cp $(MACRO_CLOCK_SPEF_RUN)/$(if $(filter slow,$*),SS,FF).spef $@
+endif
 
 # $(call macro_clock_session,MODE,CORNER)
 define macro_clock_session
@@ -53,7 +65,7 @@ endef
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call macro_clock_session,$(mode),$(corner)))))
 
 macro-clock-report: $(foreach mode,func shift,$(foreach corner,slow fast,$(MACRO_CLOCK)/$(mode)_$(corner).tsv))
-	REPORT_FOLDER=$(MACRO_CLOCK) REPORT_OUTPUT=$(MACRO_CLOCK_OUTPUT) \
+	REPORT_FOLDER=$(MACRO_CLOCK) REPORT_OUTPUT=$(MACRO_CLOCK_OUTPUT) REPORT_PARASITICS="$(MACRO_CLOCK_PARASITICS)" \
 	REPORT_SOURCE="run $(MACRO_CLOCK_RUN), commit $(MACRO_CLOCK_COMMIT)" tclsh scripts/macro_clock_table.tcl
 
 # The report is written in the build folder. Only this target copies it into the documents, and only with the run
