@@ -166,6 +166,14 @@ $(FLOORPLAN_PICTURE): $(LAYOUT)/9_place.odb scripts/floorplan_picture.py scripts
 	  -rd size=1400,$(LAYOUT)/floorplan_picture.log) || { tail -5 $(LAYOUT)/floorplan_picture.log; exit 1; }
 	@grep '^picture' $(LAYOUT)/floorplan_picture.log
 
+# routed layout with the cells coloured by unit and lane, small enough for the README
+LAYOUT_PICTURE ?= doc/images/layout.png
+LAYOUT_PICTURE_TITLE ?= Routed layout of tekapo_fme
+$(LAYOUT_PICTURE): $(LAYOUT)/final.def scripts/floorplan_picture.py scripts/picture_layout.py
+	$(call stream,scripts/floorplan_picture.py,-rd def_file=$< -rd "lefs=$(STREAM_LEFS)" -rd png=$@ -rd size=1000 \
+	  -rd stage=routed -rd "title=$(LAYOUT_PICTURE_TITLE)",$(LAYOUT)/layout_picture.log) || { tail -5 $(LAYOUT)/layout_picture.log; exit 1; }
+	@grep '^picture' $(LAYOUT)/layout_picture.log
+
 # each rail's static drop from a sign-off run's ir folder: make drop-maps DROP_RUN=r06 DROP_FOLDER=...
 DROP_RUN ?= latest
 DROP_FOLDER ?= $(BUILD)/signoff/$(TOP)/ir

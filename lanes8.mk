@@ -101,11 +101,12 @@ lanes8-own-checks: lanes8-gds
 endif
 
 ifndef LAYOUT_SETTINGS
-# the derivative's placed floorplan and routed layout pictures
+# the derivative's placed floorplan and routed layout pictures, and the routed layout by unit and lane for the README
 .PHONY: lanes8-pictures
 lanes8-pictures: lanes8-gds
-	$(LANES8_MAKE) doc/images/lanes8_floorplan.png doc/images/lanes8_routed.png FLOORPLAN_PICTURE=doc/images/lanes8_floorplan.png \
-	  ROUTED_PICTURE=doc/images/lanes8_routed.png
+	$(LANES8_MAKE) doc/images/lanes8_floorplan.png doc/images/lanes8_routed.png doc/images/lanes8_layout.png \
+	  FLOORPLAN_PICTURE=doc/images/lanes8_floorplan.png ROUTED_PICTURE=doc/images/lanes8_routed.png \
+	  LAYOUT_PICTURE=doc/images/lanes8_layout.png "LAYOUT_PICTURE_TITLE=Routed layout of tekapo_fme with eight lanes (LANES = 8)"
 endif
 
 ifndef LAYOUT_SETTINGS
