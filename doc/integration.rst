@@ -16,6 +16,10 @@ and changes the control port's handshake and the ``ID`` value. Its figures come 
 these notes give a 1.0 figure, r12 measured the same within the rounding shown unless a sentence says otherwise, and
 the ECO's per-macro report is *Macro clock arrival and slack* of release 1.1. Its release run is recorded in *Runs*.
 
+The eight-lane derivative ``tekapo_fme_lanes8``, planned as release 2.0, is release 1.1 with eight interpolation
+lanes on an outline, grid and layout of its own. What the chip needs for it is in its own section, Eight-lane
+derivative; where that section is silent, these notes hold for it as written for 1.1.
+
 Outline and pins
 ----------------
 
@@ -61,7 +65,8 @@ The control port works with ``clk_core`` at any frequency from 50 MHz to 1.188 G
 locks, or slow it for a lower resolution, while the control bus stays at 250 MHz (*Tekapo-FME interface*, Control
 port). Timing is signed off at 1.188 GHz and 250 MHz; slower clocks only add slack.
 
-The tree of ``clk_core`` reaches 14,052 flops and the 17 macro clock pins. Insertion delay is the latest arrival at any
+The tree of ``clk_core`` reaches 14,052 flops and the 18 clock pins of the 17 macros (the collocated register file
+has a write and a read clock). Insertion delay is the latest arrival at any
 of them, and skew the spread from the earliest to the latest, with the macro clock pins included. Both are read in func
 mode from the routed database with sign-off's extraction (*Macro clock arrival and slack*, Clock tree).
 
@@ -208,36 +213,132 @@ result, so the few cycles between one result and the next start lower each figur
 Eight-lane derivative
 ---------------------
 
-The eight-lane derivative (``tekapo_fme_lanes8``, planned as release 2.0) is being built and is not signed off. It has
-the ports, records, registers, clocks, modes and port budgets of release 1.1, reads 8 in ``LANES`` and 0x464D4502 in
-``ID``, and has an outline, grid, clock tree and layout of its own. Its figures come from its first layout (run r15)
-and from the layout with its M7 and M9 straps moved east, which ``make`` builds (run r17), and may change before its
-release. On the workload it draws 163.0 mW at TT, and its static drop is 1.27% on VDD and 1.44% on VSS, both at the
-collocated register file (r17, estimates). Its supply pins are the M9 straps, 24 for each net at a pitch of 10.8 um,
-each VSS strap 3.2 um west of a VDD strap, starting 4 um further east than 1.0's.
+The eight-lane derivative, ``tekapo_fme_lanes8``, is planned as release 2.0. It is release 1.1 with ``LANES`` = 8
+(``lanes8/rtl.patch``, nothing else), so it has the ports, records, registers, clocks, modes, port budgets and reset
+rules of 1.1 and reads 8 in ``LANES`` and 0x464D4502 in ``ID`` (*Tekapo-FME interface*). Its outline, grid, clock tree
+and layout are its own. The level keeps the name ``tekapo_fme`` in every view, so a chip holds either configuration,
+not both. The figures below come from the derivative's layout that ``make`` builds (final DEF md5 ``dd0d3f2e...``):
+the sign-off command's figures from run r17, the per-macro report from the parasitics of that run's extraction, and
+the pin map from the LEF that ``make lanes8-views`` writes. Run r18, a whole run on the same layout, is recorded in
+*Runs*. The derivative is not signed off until its release run.
 
-Its outline is 266.17 x 205.74 um (54,761 um2), with a core of 261.85 x 201.42 um inside a 2.16 um margin. The pins
-keep their edges, layers and groups, at new spans:
+Outline and pins
+~~~~~~~~~~~~~~~~
 
-=====  =====  ===============  ====  ======================================================================
-Edge   Layer  Span, um         Pins  Groups
-=====  =====  ===============  ====  ======================================================================
-west   M4     88.2 to 158.4    196   ``pu_``, ``src_``
-north  M5     187.2 to 253.3   260   ``ref_``, ``col_``
-east   M4     30.9 to 154.3    164   ``result_``, ``motion_``
-south  M5     133.1 and 135.1  2     ``clk_core``, ``clk_ctl``
-south  M5     232.6 to 264.1   150   ``ctl_``, ``rst_core_n``, ``rst_ctl_n``, ``scan_en``, ``scan_in[35:0]``,
-                                     ``scan_out[35:0]``
-=====  =====  ===============  ====  ======================================================================
+The outline is 266.17 x 205.74 um (54,761 um2), with the origin at the south-west corner and a core of
+261.85 x 201.42 um inside a 2.16 um margin. Signal pins keep 1.0's edges and layers, M4 on the west and east edges
+and M5 on the north and south edges, on a 0.096 um grid. The groups run from south to north on the west and east
+edges and from west to east on the north and south edges, as ``make lanes8-pin-map`` writes them from the built LEF;
+within a group the bits are in the order that the pin placer chose, so the LEF view is the reference for each pin.
 
-The scan ports are those of 1.0: 36 chains, ``scan_in[0]`` to ``scan_in[34]`` on ``clk_core`` with 461 flops each and
-``scan_in[35]`` on ``clk_ctl`` with 120, from 16,255 scan flops. The control port's ``abandoned`` register and the second
-stage of its core-reset synchronizer are on the ``clk_ctl`` chain, so scan tests them.
+=====  =====  ===============  ====  ==============================================================================
+Edge   Layer  Span, um         Pins  Group
+=====  =====  ===============  ====  ==============================================================================
+west   M4     88.2 to 106.6    192   ``pu_data[59:0]``, ``pu_ready``, ``pu_valid``, ``src_data[127:0]``,
+                                     ``src_ready``, ``src_valid``, interleaved
+west   M4     158.1 to 158.4   4     ``pu_data[63:60]`` (reserved, not read)
+north  M5     187.2 to 199.6   130   ``ref_data[127:0]``, ``ref_ready``, ``ref_valid``
+north  M5     240.0 to 253.3   130   ``col_ready``, ``col_valid``, ``col_data[127:0]``
+east   M4     30.9 to 33.8     31    ``motion_data[55:25]``
+east   M4     55.6 to 68.8     88    ``result_data[95]``, ``result_data[86:0]``
+east   M4     80.1 to 89.3     30    ``result_ready``, ``result_valid``, ``motion_data[56]``, ``motion_data[24:0]``,
+                                     ``motion_ready``, ``motion_valid``
+east   M4     99.9 to 102.3    8     ``result_data[94:87]``
+east   M4     153.2 to 154.3   7     ``motion_data[63:57]`` (reserved, not read)
+south  M5     133.1            1     ``clk_core``
+south  M5     135.1            1     ``clk_ctl``
+south  M5     232.6 to 248.2   135   ``scan_en``, ``scan_in[28:10]``, ``scan_in[1:0]``, ``rst_core_n``,
+                                     ``rst_ctl_n``, ``scan_out[35:0]``, ``ctl_`` (75 pins)
+south  M5     262.5 to 264.1   15    ``scan_in[35:29]``, ``scan_in[9:2]``
+=====  =====  ===============  ====  ==============================================================================
 
-The workload run of the derivative's bench measures 167 cycles for a 16 x 16 PU, against the specification's bound of 176
-for eight lanes, and a turnaround of 5 cycles at every PU size. That gives 3.66 passes of 16 x 16 PUs over each
-3840 x 2160 picture at 60 pictures a second, and 3.43 at 4096 samples wide, so the three passes that the encoder is
-planned around are covered.
+The 774 signal pins are those of 1.0. The LEF obstructs the whole outline on every layer except the keep-out, which is
+open below M5 for the process monitor and thermal sensor, as in 1.0. The keep-out is 24 x 24 um at 40% of the width
+and 55% of the height, from (94.5, 101.2) to (118.5, 125.2) um.
+
+Supplies and grid
+~~~~~~~~~~~~~~~~~
+
+VDD and VSS are brought in only at the M9 pins, each the full length of an M9 strap. M8 and M9 carry only the supply
+mesh, and signals use M1 to M7.
+
+=====  ====  ======  =======  ==========  ===========================================  ====
+Net    Pins  Width   Pitch    Length      Position                                     Run
+=====  ====  ======  =======  ==========  ===========================================  ====
+VDD    24    1.6 um  10.8 um  201.44 um   vertical, centres at x = 11.36 to 259.76 um  r17
+VSS    24    1.6 um  10.8 um  201.44 um   vertical, centres at x = 8.16 to 256.56 um   r17
+=====  ====  ======  =======  ==========  ===========================================  ====
+
+Each VSS strap lies 3.2 um west of a VDD strap. The grid has 1.0's layers, widths and pitches (*Tekapo-FME plan*,
+Power grid): cell rails on M1 and M2, M5 and M6 straps at 5.4 um, M5 at 2.16 um over each macro, M7, M8
+and M9 at 10.8 um. Only the M7 and M9 straps start 4 um further east than 1.0's (*Tekapo-FME plan*,
+Eight-lane derivative, Power grid), which puts a strap pair of both layers over the collocated register file.
+
+Clocks and insertion
+~~~~~~~~~~~~~~~~~~~~
+
+The clocks, frequencies and ratios are those of 1.1. ``clk_core`` enters on M5 at x = 133.1 um on the south edge and
+``clk_ctl`` 2 um east of it, both timed as driven by a ``BUFx4_ASAP7_75t_R``. The tree of ``clk_core`` reaches 16,306
+flops and the 18 macro clock pins (the collocated register file has a write and a read clock); that of ``clk_ctl``
+reaches 124 flops. The chip sees the arrivals below, in func mode from the routed database, with the parasitics of
+sign-off's extraction (*Macro clock arrival and slack* of the derivative):
+
+======  =================  ========  ========  ====  ===================  ====
+Corner  Flop mean arrival  Earliest  Latest    Skew  ``clk_ctl`` mean      Run
+======  =================  ========  ========  ====  ===================  ====
+SS      248.6              213.3     272.2     58.9  107.8                r17
+FF      151.2              137.2     168.3     31.1  69.1                 r17
+======  =================  ========  ========  ====  ===================  ====
+
+Times are in ps, against the specification's 350 ps of insertion and 80 ps of skew. Port budgets count from the flop
+mean, as for 1.0, and the port registers on ``clk_core`` lie within 23.5 ps of it at SS against sign-off's limit of
+42.1 ps (r17).
+
+Power
+~~~~~
+
+On the testbench's workload at 1.188 GHz the sign-off power check gives 163.0 mW at TT in functional mode, of which
+113.7 mW is the macros' and 9.8 mW the clock network's (r17). The static drop at that power, with ideal supplies at
+the M9 pins, is 8.9 mV (1.27%) on VDD and 10.1 mV (1.44%) on VSS, both at the collocated register file, against the
+specification's 2% per rail; against a chip budget of 2% of 0.7 V that leaves 5.1 mV on VDD and 3.9 mV on VSS for the
+chip's grid from its bumps to the block's pins. Both figures are estimates, since the macros' power is the
+specification's.
+
+Throughput
+~~~~~~~~~~
+
+The workload run of the derivative's bench measures 167 cycles for a 16 x 16 PU, against the specification's bound of
+176 for eight lanes, and a turnaround of 5 cycles at every PU size. That gives 3.66 passes of 16 x 16 PUs over each
+3840 x 2160 picture at 60 pictures a second, and 3.43 at 4096 samples wide (Lane count and throughput above), so the
+three passes that the encoder is planned around are covered at both widths.
+
+Scan
+~~~~
+
+The scan ports are those of 1.0: ``scan_en``, ``scan_in[35:0]`` and ``scan_out[35:0]``, shifting at 200 MHz. The flow
+stitches 16,255 flops by location into 35 chains of 461 flops on ``clk_core`` (``scan_in[0]`` to ``scan_in[34]``) and
+one of 120 on ``clk_ctl`` (``scan_in[35]``), with no lockup latch. The control port's ``abandoned`` register and the
+second stage of its core-reset synchronizer are on the ``clk_ctl`` chain, so scan tests them. The reset synchronizers'
+flops, the first stages of the request, acknowledge and core-reset synchronizers and the 168 spare flops are on no
+chain. The chains invert, as in 1.0 (``SDFHx1`` has only QN).
+
+Resets
+~~~~~~
+
+The reset rules are those of 1.1 (Resets above): both resets asynchronous on assertion and synchronized on release,
+``rst_core_n`` held for at least four ``clk_ctl`` cycles with ``clk_ctl`` running, both held together at power-up for
+at least four cycles of the slower clock, and ``ctl_req`` held at 0 while ``rst_ctl_n`` is asserted.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make lanes8-views`` builds the derivative's views in ``build/lanes8/views``, under the same names as 1.0's
+(Hand-off views below): routed database, DEF, GDS, LEF, Liberty at SS and FF, final netlist, SPEF at SS and FF and
+the constraints of both modes. Its LEF and Liberty are committed as ``views/tekapo_fme_lanes8.lef``,
+``views/tekapo_fme_lanes8_slow.lib`` and ``views/tekapo_fme_lanes8_fast.lib``, and the derivative's sign-off checks
+them against each build. ``make lanes8-view-manifest`` lists every view's size and sum, and
+``make lanes8-macro-clock-doc`` writes *Macro clock arrival and slack* of the derivative
+(``doc/macro_clock_lanes8.rst``) from the parasitics of its whole sign-off run.
 
 Scan
 ----

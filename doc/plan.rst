@@ -443,6 +443,10 @@ place. The floorplan check holds every cluster complete, tied low and dont_touch
 
    The placed floorplan, with the cells coloured by unit. The spare clusters are the short black bars.
 
+.. figure:: images/routed.png
+
+   The routed layout of release 1.0, every wire drawn, with the macro outlines (``make picture``, the layout of r10).
+
 RTL freeze
 ----------
 
@@ -564,6 +568,11 @@ placement therefore runs setup repair before the tree (``PLACE_SETUP_REPAIR``), 
 .. figure:: images/lanes8_floorplan.png
 
    The derivative's placed floorplan, with the cells coloured by unit (r15).
+
+.. figure:: images/lanes8_routed.png
+
+   The derivative's routed layout, every wire drawn, with the macro outlines (``make lanes8-pictures``, the layout of
+   r17).
 
 Clock tree
 ~~~~~~~~~~

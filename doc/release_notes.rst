@@ -1,6 +1,97 @@
 Tekapo-FME release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the eight-lane derivative, ``tekapo_fme_lanes8``: release 1.1 with eight interpolation lanes, on an
+outline, grid and layout of its own, for an encoder that makes three motion search passes over each 4K60 picture.
+It is not released yet. A release is signed off by two whole runs on clean checkouts of one commit,
+``make signoff`` (1.0 and 1.1) and ``make signoff-lanes8`` (2.0 under the release bars), each started first in a
+session, and neither has been made for 2.0 (README, Sign-off). The figures below come from the layout that ``make``
+builds today, which the release run will judge again.
+
+.. figure:: images/lanes8_layout.png
+
+   The derivative's routed layout, with the cells coloured by lane and unit over the macro outlines
+   (``make lanes8-pictures``, the layout of r17).
+
+What 2.0 holds
+~~~~~~~~~~~~~~
+
+==================  =========================================================================================
+Part                Contents
+==================  =========================================================================================
+views               GDS, routed database and DEF, LEF abstract, Liberty at SS and FF, final netlist, SPEF at SS
+                    and FF, and the constraints of both modes, built by ``make lanes8-views``; the LEF and
+                    Liberty are committed as ``views/tekapo_fme_lanes8*``
+per-macro report    *Macro clock arrival and slack* of the derivative, all 18 macro clock pins, from the
+                    parasitics of its whole sign-off run (``make lanes8-macro-clock-doc``)
+documents           the derivative's sections of *Tekapo-FME plan*, *Tekapo-FME interface* and *Tekapo-FME
+                    integration notes*, its review (L1 to L5 in *Design review*), *Runs* r15 onwards, and these
+                    notes
+sources             ``lanes8/rtl.patch`` (``LANES`` 4 to 8) applied after 1.1's patches, the derivative's bench
+                    runs and vectors, its layout settings (``flow/lanes8.mk``) and sign-off configuration
+==================  =========================================================================================
+
+How 2.0 differs from 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``LANES`` reads 8 (1.1: 4). ``ID`` reads 0x464D4502, as in 1.1: the register map, records, ports, clocks, modes,
+  port budgets and reset rules are those of 1.1, and software tells the two apart by ``LANES``.
+- The outline is 266.17 x 205.74 um (54,761 um2), against 1.1's 250.02 x 193.32 um (48,334 um2). It follows 1.0's
+  rule: the derivative's first synthesis (99,839 cells, r15) at 53% of a core 1.3 times as wide as tall, with 1.0's
+  margin of 2.16 um. The pins keep their edges and layers at new spans, and the VDD and VSS pins are 24 M9 straps each
+  (1.1: 23).
+- The M7 and M9 straps start 4 um further east (``PDN_VERTICAL_OFFSET`` 6.0 um against 2.0 um), so that a strap pair of
+  both layers stands over the collocated register file in the north-east corner. With 1.1's offset the drop there read
+  2.50% on VDD (r16); with the new one 1.27% (r17).
+- Detailed placement repairs setup before the clock tree (``PLACE_SETUP_REPAIR``), which 1.0's flow does not: the row
+  filters' history registers drive up to three lanes each, and the placer left that fanout on its smallest cells, 72 ps
+  outside the 5% rule for placed timing. With the repair placed timing at SS is +10.0 ps.
+- The control port's ``abandoned`` register and the second stage of its core-reset synchronizer are ordinary
+  registers in the RTL and sit on the ``clk_ctl`` scan chain, so scan tests them; in 1.1 they are spare flops that the
+  ECO took, on no chain. The chains are 35 of 461 flops on ``clk_core`` and one of 120 on ``clk_ctl``; no scan port is
+  added.
+- There are 168 spare clusters (1.00% of the cell area), each with the gates of 1.0's.
+
+Figures
+~~~~~~~
+
+Each figure names its run; r17 is the sign-off command on the layout that ``make`` builds, with every check but
+``rtl``, ``coverage``, ``mutants`` and ``faults``, and r18 is a whole run on the same layout (*Runs*). Figures that rest
+on the macros' typical-only views are estimates (marked e).
+
+===========================================  =========================  ====================  ====================
+Figure                                       Specification              1.1 (r12)             2.0 (r17)
+===========================================  =========================  ====================  ====================
+setup, func, SS                              no negative slack          +23.6 ps              +15.1 ps
+hold, FF                                     no negative slack          +6.5 ps               +6.5 ps
+placed setup at SS, before the tree          within 5% of the period    n/a                   +10.0 ps
+                                             (-42.1 ps)
+clock insertion, ``clk_core``, SS / FF       at most 350 ps             261.3 / 164.2 ps      272.2 / 168.3 ps
+skew over flops and SRAM pins, SS / FF       at most 80 ps              59.5 / 36.0 ps e      58.9 / 31.1 ps e
+static IR drop, VDD / VSS                    at most 2% per rail        1.26% / 1.24% e       1.27% / 1.44% e
+power on the workload, TT                    none                       155.2 mW e            163.0 mW e
+die area                                     1.1: 48,000 to 48,400;     48,334 um2            54,761 um2
+                                             2.0: 54,400 to 54,800 um2
+cells placed and routed                      none                       n/a                   114,599
+16 x 16 PU                                   at most 304 (four lanes),  295                   167
+                                             176 (eight lanes) cycles
+half-to-quarter turnaround                   at most 8 cycles           5                     5
+SLVT share of cells                          at most 32%                23.9%                 17.1%
+hold buffers                                 under 10% of cell area     2.5%                  2.55%
+===========================================  =========================  ====================  ====================
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The release runs of 2.0: ``make signoff`` and ``make signoff-lanes8`` on clean checkouts of the release commit.
+- The derivative's draw leaves five surviving mutants while both bars pass (r16); they stand on the project's own
+  pending row with what proves each of them (*Runs*).
+- The limitations of 1.0 that 1.1 kept stand for 2.0 too, except the throughput: eight lanes give 3.66 passes of
+  16 x 16 PUs over each 3840 x 2160 picture at 60 pictures a second, and 3.43 at 4096 samples wide.
+
 Release 1.1
 -----------
 
@@ -37,6 +128,11 @@ cycles with ``clk_ctl`` running, and the control bus master keeps ``ctl_req`` at
 
 The ECO
 ~~~~~~~
+
+.. figure:: images/eco1.png
+
+   The ECO around the control port and the register file: the 13 spare gates used (red) and the wiring of the 35
+   rerouted nets by layer (``make eco-picture``).
 
 ``flow/eco1.tcl`` builds the patched function on the 1.0 routed database from spare gates and 1.0 nets, moves three
 spare flops from the ``clk_core`` tree to ``clk_ctl`` leaves beside the port, and reroutes the touched nets. No cell is
