@@ -19,7 +19,7 @@ ci:
 	done; exit $$status
 
 ci-released: ci-model check-docs check-docs-bad ci-front ci-flow equivalence scan-shift reset-sim reset-sim-bad scan-shift-bad mutant-proofs \
-  mutant-proofs-bad ci-front-eco ci-eco
+  mutant-proofs-bad mutant-proofs-miters mutant-proofs-miters-bad ci-front-eco ci-eco
 
 # reference model self-checks, and the committed vectors of both lane counts against a fresh generation
 ci-model:

@@ -154,7 +154,7 @@ endif
 
 ifndef LAYOUT_SETTINGS
 # the derivative's per-macro clock report into its own document, on the parasitics of its whole sign-off run, with
-# that run named: make lanes8-macro-clock-doc MACRO_CLOCK_RUN=r18
+# that run named: make lanes8-macro-clock-doc MACRO_CLOCK_RUN=rNN
 .PHONY: lanes8-macro-clock-doc
 lanes8-macro-clock-doc: lanes8-gds
 	$(LANES8_MAKE) macro-clock-doc MACRO_CLOCK_DOC=doc/macro_clock_lanes8.rst MACRO_CLOCK=$(LANES8_BUILD)/macro_clock_run \

@@ -83,17 +83,95 @@ mutant-proofs-long:
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	cat $(MUTANT_PROOFS)/long_*.log; exit $$failed
 
+# Miters of a changed module against the original, both taken from copies of the RTL with the harness's modules
+# renamed. Each set of miters (MITER for 1.0, LANES8 for the derivative) names the harness of every patch in
+# SET_HARNESS_name, and may name its sby tasks in SET_TASKS_name. A harness names the modules that it renames in
+# SET_RENAMED_harness and the files that it reads from the original copy as they are in SET_SHARED_harness. Its own
+# files are in the set's folder unless SET_FILES_harness names another.
+
+# $(call miter_rename,SET,HARNESS,SUFFIX): sed that gives the harness's modules the suffix
+miter_rename = sed $(foreach module,$($(1)_RENAMED_$(2)),-e 's/\<$(module)\>/$(module)_$(3)/g')
+
+# $(call miter_run,SET,COPIES,RUNS,FILES,NAME,STATUS): the miter of patch NAME from the copies of it and of the
+# original in COPIES, in a folder of its own under RUNS, run by sby with one thread. It prints a line per task and
+# fails unless every task ends in STATUS, where FAIL must leave a trace.
+define miter_run
+folder=$(3)/$(5) && rm -rf $$folder && mkdir -p $$folder && \
+$(foreach module,$($(1)_RENAMED_$($(1)_HARNESS_$(5))), \
+  $(call miter_rename,$(1),$($(1)_HARNESS_$(5)),original) $(2)/original/rtl/$(module).sv \
+    > $$folder/$(module)_original.sv && \
+  $(call miter_rename,$(1),$($(1)_HARNESS_$(5)),mutant) $(2)/$(5)/rtl/$(module).sv \
+    > $$folder/$(module)_mutant.sv &&) \
+cp $(addprefix $(2)/original/,$($(1)_SHARED_$($(1)_HARNESS_$(5)))) \
+  $(addprefix $(or $($(1)_FILES_$($(1)_HARNESS_$(5))),$(4))/,$($(1)_HARNESS_$(5))_miter.sv $($(1)_HARNESS_$(5)).sby) \
+  $$folder/ && \
+(cd $$folder && sby -j 1 --prefix proof -f $($(1)_HARNESS_$(5)).sby $($(1)_TASKS_$(5)) > sby.log 2>&1; true) && \
+missed=0 && for configuration in $$folder/proof*/config.sby; do \
+  run=$$(dirname $$configuration); \
+  task=$$(basename $$run | sed 's/^proof_*//'); \
+  status=$$(cut -d' ' -f1 $$run/status 2>/dev/null); \
+  echo "$(5)$${task:+ ($$task)}: $${status:-no status} after $$(cut -d' ' -f3 $$run/status 2>/dev/null) s"; \
+  if [ "$$status" != $(6) ] || { [ $(6) = FAIL ] && [ ! -f $$run/engine_0/trace.vcd ]; }; then \
+    tail -n 5 $$folder/sby.log; missed=1; \
+  fi; \
+done && [ $$missed = 0 ]
+endef
+
+# 1.0's survivors by miters, on copies of rtl/ and macros/ as committed
+MITER_COPIES := $(MUTANT_PROOFS)/miter_copies
+MITER_RUNS := $(MUTANT_PROOFS)/miters
+MITER_FILES := $(MUTANT_PATCHES)/miters
+MITER_PROVED := rate_half_index_bit8
+MITER_DIFFERING := rate_half_index_read_bit
+
+# The rate unit is the same in 1.0 and the derivative, so 1.0 takes the derivative's rate harness and bad twin, and
+# runs its closed loop with the four-lane sequencer.
+MITER_HARNESS_rate_half_index_bit8 := rate
+MITER_HARNESS_rate_half_index_read_bit := rate
+MITER_TASKS_rate_half_index_bit8 := units reads_lanes4
+MITER_TASKS_rate_half_index_read_bit := units
+MITER_PATCH_rate_half_index_read_bit := $(MUTANT_PATCHES)/lanes8/rate_half_index_read_bit.patch
+MITER_FILES_rate := $(MUTANT_PATCHES)/lanes8
+MITER_RENAMED_rate := fme_rate
+MITER_SHARED_rate := rtl/fme_pkg.sv rtl/fme_clock_gate.sv rtl/fme_sequencer.sv rtl/fme_predictor.sv \
+  rtl/fme_scale_factor.sv rtl/fme_mv_scaler.sv rtl/fme_compare.sv rtl/fme_result.sv macros/ICGx1_ASAP7_75t_L.sv
+
+# $(call miter_copy,NAME): rtl/ and macros/ copied, with the patch of that name (or MITER_PATCH_name) applied unless
+# NAME is original
+define miter_copy
+rm -rf $(MITER_COPIES)/$(1) && mkdir -p $(MITER_COPIES)/$(1) && cp -r rtl macros $(MITER_COPIES)/$(1)/ \
+$(if $(filter-out original,$(1)),&& patch -s -p1 -d $(MITER_COPIES)/$(1) < $(or $(MITER_PATCH_$(1)),$(MUTANT_PATCHES)/$(1).patch))
+endef
+
+.PHONY: mutant-proofs-miters mutant-proofs-miters-bad
+
+# every proof is tried, and the target fails unless each one is proved
+mutant-proofs-miters:
+	@$(call miter_copy,original)
+	@failed=0; \
+	$(foreach name,$(MITER_PROVED),$(call miter_copy,$(name)) && \
+	  $(call miter_run,MITER,$(MITER_COPIES),$(MITER_RUNS),$(MITER_FILES),$(name),PASS) || failed=1;) \
+	exit $$failed
+
+# every bad twin must end in a trace
+mutant-proofs-miters-bad:
+	@$(call miter_copy,original)
+	@failed=0; \
+	$(foreach name,$(MITER_DIFFERING),$(call miter_copy,$(name)) && \
+	  $(call miter_run,MITER,$(MITER_COPIES),$(MITER_RUNS),$(MITER_FILES),$(name),FAIL) || failed=1;) \
+	exit $$failed
+
 ifndef LAYOUT_SETTINGS
 # The eight-lane derivative's survivors, on copies of its patched RTL, which these targets read and never rebuild.
-# Three are proved by miters of the changed module against the original, both taken from the copies with their
-# modules renamed, and bit 62 of the collocated word as above.
+# Four are proved by miters (miter_run above) and bit 62 of the collocated word as above.
 # sby runs the miters, as the equivalence tool gave no answer on such proofs (one here after 668 s, 1.0's up to 6,725 s)
 LANES8_MUTANT_PROOFS := $(BUILD)/mutant_proofs_lanes8
 LANES8_MUTANT_PATCHES := $(MUTANT_PATCHES)/lanes8
 LANES8_PROOF_FILES = $(patsubst $(LANES8_BUILD)/%,%,$(shell python3 -c \
   'import json; print(" ".join(json.load(open("$(LANES8_DESIGN)"))["files"]))')) macros/fakeregfile_64x64.sv
-LANES8_PROVED_MITERS := lower_magnitude_valid_stuck lower_magnitude_row_stuck lane_valid_reset_stuck
-LANES8_DIFFERING_MITERS := block_valid_stuck row_valid_reset_stuck
+LANES8_PROVED_MITERS := lower_magnitude_valid_stuck lower_magnitude_row_stuck lane_valid_reset_stuck \
+  rate_half_index_bit8
+LANES8_DIFFERING_MITERS := block_valid_stuck row_valid_reset_stuck rate_half_index_read_bit
 LANES8_PROVED_MUTANTS := collocated_word_bit62
 LANES8_DIFFERING_MUTANTS := collocated_word_inter
 
@@ -103,12 +181,22 @@ LANES8_HARNESS_lower_magnitude_row_stuck := satd
 LANES8_HARNESS_block_valid_stuck := satd
 LANES8_HARNESS_lane_valid_reset_stuck := lane
 LANES8_HARNESS_row_valid_reset_stuck := lane
+LANES8_HARNESS_rate_half_index_bit8 := rate
+LANES8_HARNESS_rate_half_index_read_bit := rate
+
+# The rate miter's twin is run in the unit proofs alone, since the closed loop holds no mutant. The survivor's patch
+# is 1.0's, as the derivative's rate unit is 1.0's.
+LANES8_TASKS_rate_half_index_bit8 := units reads_lanes8
+LANES8_TASKS_rate_half_index_read_bit := units
+LANES8_PATCH_rate_half_index_bit8 := $(MUTANT_PATCHES)/rate_half_index_bit8.patch
 
 # modules that a harness renames in both copies, and files that it reads from the original copy as they are
 LANES8_RENAMED_satd := fme_satd
 LANES8_RENAMED_lane := fme_lane fme_satd
 LANES8_SHARED_lane := rtl/fme_pkg.sv rtl/fme_reset_sync.sv rtl/fme_clock_gate.sv rtl/fme_filter_taps.sv \
   rtl/fme_vertical_filter.sv macros/ICGx1_ASAP7_75t_L.sv
+LANES8_RENAMED_rate := fme_rate
+LANES8_SHARED_rate := $(MITER_SHARED_rate)
 
 # $(call lanes8_copy,NAME,PATCH): the derivative's rtl/ and macros/ copied, with PATCH applied if one is given
 define lanes8_copy
@@ -117,32 +205,10 @@ cp -r $(LANES8_BUILD)/rtl macros $(LANES8_MUTANT_PROOFS)/copies/$(1)/ \
 $(if $(2),&& patch -s -p1 -d $(LANES8_MUTANT_PROOFS)/copies/$(1) < $(2))
 endef
 
-# $(call lanes8_rename,HARNESS,SUFFIX): sed that gives the harness's modules the suffix
-lanes8_rename = sed $(foreach module,$(LANES8_RENAMED_$(1)),-e 's/\<$(module)\>/$(module)_$(2)/g')
-
-# $(call lanes8_miter,NAME,STATUS): the miter of a patch in a folder of its own, run by sby one task at a time with
-# one thread each; a line per task, and a failure unless every task ends in STATUS, where FAIL must leave a trace
+# $(call lanes8_miter,NAME,STATUS): the miter of a patch on the derivative's copies, as miter_run
 define lanes8_miter
-$(call lanes8_copy,$(1),$(LANES8_MUTANT_PATCHES)/$(1).patch) && \
-folder=$(LANES8_MUTANT_PROOFS)/miters/$(1) && rm -rf $$folder && mkdir -p $$folder && \
-$(foreach module,$(LANES8_RENAMED_$(LANES8_HARNESS_$(1))), \
-  $(call lanes8_rename,$(LANES8_HARNESS_$(1)),original) $(LANES8_MUTANT_PROOFS)/copies/original/rtl/$(module).sv \
-    > $$folder/$(module)_original.sv && \
-  $(call lanes8_rename,$(LANES8_HARNESS_$(1)),mutant) $(LANES8_MUTANT_PROOFS)/copies/$(1)/rtl/$(module).sv \
-    > $$folder/$(module)_mutant.sv &&) \
-cp $(addprefix $(LANES8_MUTANT_PROOFS)/copies/original/,$(LANES8_SHARED_$(LANES8_HARNESS_$(1)))) \
-  $(LANES8_MUTANT_PATCHES)/$(LANES8_HARNESS_$(1))_miter.sv \
-  $(LANES8_MUTANT_PATCHES)/$(LANES8_HARNESS_$(1)).sby $$folder/ && \
-(cd $$folder && sby -j 1 --prefix proof -f $(LANES8_HARNESS_$(1)).sby > sby.log 2>&1; true) && \
-missed=0 && for configuration in $$folder/proof*/config.sby; do \
-  run=$$(dirname $$configuration); \
-  task=$$(basename $$run | sed 's/^proof_*//'); \
-  status=$$(cut -d' ' -f1 $$run/status 2>/dev/null); \
-  echo "$(1)$${task:+ ($$task)}: $${status:-no status} after $$(cut -d' ' -f3 $$run/status 2>/dev/null) s"; \
-  if [ "$$status" != $(2) ] || { [ $(2) = FAIL ] && [ ! -f $$run/engine_0/trace.vcd ]; }; then \
-    tail -n 5 $$folder/sby.log; missed=1; \
-  fi; \
-done && [ $$missed = 0 ]
+$(call lanes8_copy,$(1),$(or $(LANES8_PATCH_$(1)),$(LANES8_MUTANT_PATCHES)/$(1).patch)) && \
+$(call miter_run,LANES8,$(LANES8_MUTANT_PROOFS)/copies,$(LANES8_MUTANT_PROOFS)/miters,$(LANES8_MUTANT_PATCHES),$(1),$(2))
 endef
 
 # $(call lanes8_mutant_run,NAME): a patch of 1.0 on the derivative's copy, through the equivalence proof
