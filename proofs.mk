@@ -121,8 +121,8 @@ endef
 MITER_COPIES := $(MUTANT_PROOFS)/miter_copies
 MITER_RUNS := $(MUTANT_PROOFS)/miters
 MITER_FILES := $(MUTANT_PATCHES)/miters
-MITER_PROVED := rate_half_index_bit8
-MITER_DIFFERING := rate_half_index_read_bit
+MITER_PROVED := rate_half_index_bit8 lane2_valid_stuck lane3_valid_stuck
+MITER_DIFFERING := rate_half_index_read_bit lane_valid_low
 
 # The rate unit is the same in 1.0 and the derivative, so 1.0 takes the derivative's rate harness and bad twin, and
 # runs its closed loop with the four-lane sequencer.
@@ -135,6 +135,23 @@ MITER_FILES_rate := $(MUTANT_PATCHES)/lanes8
 MITER_RENAMED_rate := fme_rate
 MITER_SHARED_rate := rtl/fme_pkg.sv rtl/fme_clock_gate.sv rtl/fme_sequencer.sv rtl/fme_predictor.sv \
   rtl/fme_scale_factor.sv rtl/fme_mv_scaler.sv rtl/fme_compare.sv rtl/fme_result.sv macros/ICGx1_ASAP7_75t_L.sv
+
+# The lane miter runs one lane and its mutant side by side under the block's own sequencer, clock gates and row
+# filter, each lane feeding a compare tree of its own at the lane's two positions. It proves that the two trees give
+# the same winners, costs and strobes in every cycle, so the result and the sequencer see no difference. The twin
+# holds the lane's valid low instead of high.
+MITER_HARNESS_lane2_valid_stuck := lane_valid
+MITER_HARNESS_lane3_valid_stuck := lane_valid
+MITER_HARNESS_lane_valid_low := lane_valid
+MITER_TASKS_lane2_valid_stuck := lane2 datapath
+MITER_TASKS_lane3_valid_stuck := lane3
+MITER_TASKS_lane_valid_low := lane2 lane3
+MITER_PATCH_lane_valid_low := $(MUTANT_PATCHES)/miters/lane_valid_low.patch
+MITER_RENAMED_lane_valid := fme_lane fme_satd
+MITER_SHARED_lane_valid := rtl/fme_pkg.sv rtl/fme_reset_sync.sv rtl/fme_clock_gate.sv rtl/fme_sequencer.sv \
+  rtl/fme_predictor.sv rtl/fme_scale_factor.sv rtl/fme_mv_scaler.sv rtl/fme_rate.sv rtl/fme_compare.sv \
+  rtl/fme_result.sv rtl/fme_row_filter.sv rtl/fme_horizontal_filter.sv rtl/fme_filter_taps.sv \
+  rtl/fme_vertical_filter.sv macros/ICGx1_ASAP7_75t_L.sv
 
 # $(call miter_copy,NAME): rtl/ and macros/ copied, with the patch of that name (or MITER_PATCH_name) applied unless
 # NAME is original

@@ -218,9 +218,9 @@ The eight-lane derivative, ``tekapo_fme_lanes8``, is planned as release 2.0. It 
 rules of 1.1 and reads 8 in ``LANES`` and 0x464D4502 in ``ID`` (*Tekapo-FME interface*). Its outline, grid, clock tree
 and layout are its own. The level keeps the name ``tekapo_fme`` in every view, so a chip holds either configuration,
 not both. The figures below come from the derivative's layout that ``make`` builds (final DEF md5 ``dd0d3f2e...``):
-the sign-off command's figures from run r17, the per-macro report from the parasitics of that run's extraction, and
-the pin map from the LEF that ``make lanes8-views`` writes. Run r18, a whole run on the same layout, is recorded in
-*Runs*. The derivative is not signed off until its release run.
+the sign-off command's figures from run r17, the per-macro report from the parasitics of run r19's extraction, and
+the pin map from the LEF that ``make lanes8-views`` writes. Run r19, a whole run on the same layout under the release
+bars, is recorded in *Runs*. The derivative is not signed off until its release run.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -396,8 +396,6 @@ extraction.
 Open items
 ----------
 
-Sign-off's pending list holds one row of the project's own, which the sign-off command does not judge. Three of the 50
-mutants of the latest draw survive while both bars pass (r10): the half-stage predictor index bit and the
-vertical-filter valid held high in lanes 2 and 3. Analysis finds no input sequence that carries them to the outputs,
-and four attempts neither killed nor proved them (*Runs*, r10 and r11). Bit 62 of the collocated word, a fourth
-survivor, is proved equal to the design at the outputs. None of them changes what the chip level sees.
+Sign-off's pending list is empty. Four of the 50 mutants of 1.0's draw survive while both bars pass (r10), and five of
+the derivative's (r16, r19): each is proved unable to reach an output (``make mutant-proofs``,
+``make mutant-proofs-miters``, ``make mutant-proofs-lanes8``), so none of them changes what the chip level sees.

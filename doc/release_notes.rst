@@ -59,8 +59,8 @@ Figures
 ~~~~~~~
 
 Each figure names its run; r17 is the sign-off command on the layout that ``make`` builds, with every check but
-``rtl``, ``coverage``, ``mutants`` and ``faults``, and r18 is a whole run on the same layout (*Runs*). Figures that rest
-on the macros' typical-only views are estimates (marked e).
+``rtl``, ``coverage``, ``mutants`` and ``faults``, and r19 is a whole run on the same layout under the release bars
+(*Runs*). Figures that rest on the macros' typical-only views are estimates (marked e).
 
 ===========================================  =========================  ====================  ====================
 Figure                                       Specification              1.1 (r12)             2.0 (r17)
@@ -83,12 +83,13 @@ SLVT share of cells                          at most 32%                23.9%   
 hold buffers                                 under 10% of cell area     2.5%                  2.55%
 ===========================================  =========================  ====================  ====================
 
+The derivative's draw of mutants leaves five survivors while both bars pass (r16 and r19), and each is proved unable
+to reach an output (``make mutant-proofs-lanes8``, *Runs*), so none stays on the pending row.
+
 What stays open
 ~~~~~~~~~~~~~~~
 
 - The release runs of 2.0: ``make signoff`` and ``make signoff-lanes8`` on clean checkouts of the release commit.
-- The derivative's draw leaves five surviving mutants while both bars pass (r16); they stand on the project's own
-  pending row with what proves each of them (*Runs*).
 - The limitations of 1.0 that 1.1 kept stand for 2.0 too, except the throughput: eight lanes give 3.66 passes of
   16 x 16 PUs over each 3840 x 2160 picture at 60 pictures a second, and 3.43 at 4096 samples wide.
 
@@ -208,7 +209,8 @@ ns runs pass on 1.0 too, since those pairs lie inside 1.0's own rule.
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The three surviving mutants of 1.0 survive in the ECO copy's draw too (``signoff/pending``, the project's own row).
+- The three surviving mutants of 1.0 survive in the ECO copy's draw too. They were open at this release and are now
+  proved unable to reach an output (*Release 1.0*, Open items).
 - Every limitation of 1.0 below stands, apart from the clock rule that 1.1 removes.
 
 
@@ -303,3 +305,11 @@ Open items
   budgets, and the coupled proof with three hours each, which ended without an answer after 1 h 24 min and 1 h 52 min,
   the equivalence tool finding no relation between the registers. Bit 62 of the collocated word, a fourth survivor,
   is proved equal to the design at the outputs. None of them changes what the chip level sees.
+
+  A fifth attempt, made with the sources of 2.0, proves all three (``make mutant-proofs-miters``): the half-stage bit
+  by a miter of the rate unit against its mutant and a proof of the closed loop of sequencer, predictor, rate unit,
+  compare tree and result that the bit is read only while the two agree; each lane's valid by a miter of the lane and
+  its mutant under the block's own sequencer, clock gates and row filter, each lane feeding a compare tree of its own,
+  whose outputs are proved equal in every cycle. The proofs run in sby on copies of 1.0's RTL, with every register
+  powered up as zero in both copies. The pending row is gone. The ECO copy's rate unit, lanes and the modules that the
+  miters read are 1.0's, since its patch changes only the control port and the registers.
