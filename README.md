@@ -4,14 +4,12 @@ Tekapo-FME is the fractional motion estimation refinement unit of a 4K60 HEVC en
 interpolates the reference window at the eight half-sample and then the eight quarter-sample positions around the
 integer vector, scores each with 4x4 Hadamard SATD plus the lambda-weighted rate of its motion vector difference
 against a two-entry AMVP predictor list, and returns the refined quarter-sample vector to mode decision. It is one flat
-block, `tekapo_fme`, in ASAP7 at 1.188 GHz, with 17 SRAM macros and four interpolation lanes.
+block, `tekapo_fme`, in ASAP7 at 1.188 GHz with 17 SRAM macros. The repository holds three configurations of it:
+release 1.0 with four interpolation lanes and release 1.1, a metal-only ECO of 1.0 that corrects the control port,
+both signed off; and the eight-lane derivative `tekapo_fme_lanes8`, release 1.1 with eight lanes on an outline and
+layout of its own, which gives three search passes over each 4K60 picture and is being closed as release 2.0.
 
-![Routed layout with macro outlines](doc/images/routed.png)
-
-The release 1.1 ECO around the control port and the register file: the 13 spare gates used (red) and the wiring of
-the 35 rerouted nets by layer (`make eco-picture`).
-
-![Release 1.1 ECO: spare gates used and rerouted nets](doc/images/eco1.png)
+![Routed layout of the eight-lane derivative, cells by lane and unit over the macro outlines](doc/images/lanes8_layout.png)
 
 ## Status
 
@@ -28,20 +26,37 @@ md5 sum first; its sign-off configuration is `signoff/tekapo_fme_eco1.toml`. On 
 passed; not applicable: frozen, antenna, levels, faults` (run r13) and, under `--release`, `SIGNOFF PASS
 tekapo_fme_eco1: 32 passed; not applicable: antenna, levels` (run r14, with `[frozen]` and the ECO's goals met: 0
 cells added, removed, resized or moved, 35 nets rerouted), then passed the own checks of both layouts
-(`runs/r13_release.rst`). The ECO's figures of record come from run r12 (`runs/r12_eco.rst`). One row of the project's
-own stays in `signoff/pending`, outside the sign-off items: three surviving mutants.
+(`runs/r13_release.rst`). The ECO's figures of record come from run r12 (`runs/r12_eco.rst`).
 
-The eight-lane derivative, `tekapo_fme_lanes8` (planned as release 2.0), is being built and is not signed off. It is
-release 1.1 with `LANES` = 8 (`lanes8/rtl.patch` on the patched copy), on its own outline of 266.17 x 205.74 um with
-its own grid, clock tree and layout (`flow/lanes8.mk`), and its own sign-off configuration
-(`signoff/tekapo_fme_lanes8.toml`). Its first layout (run r15) and its first whole sign-off run (r16) are recorded in
-`runs/`; see Eight-lane derivative below.
+Release 2.0, the eight-lane derivative, is not released. It is release 1.1 with `LANES` = 8 (`lanes8/rtl.patch` on the
+patched copy), on its own outline of 266.17 x 205.74 um (54,761 um2, now a locked goal) with its own grid, clock tree
+and layout (`flow/lanes8.mk`), its own sign-off configuration (`signoff/tekapo_fme_lanes8.toml`) and hand-off views
+(`make lanes8-views`). On the layout that `make` builds, a whole run of the sign-off command under the release bars
+(run r19, commit `dbfa3ce`) printed `SIGNOFF PASS tekapo_fme_lanes8: 31 passed; not applicable: frozen, antenna,
+levels` (`runs/r19_lanes8_closure.rst`). Its release runs, `make signoff` and `make signoff-lanes8` on clean checkouts
+of one commit, have not been made (Sign-off below).
+
+## Sign-off
+
+A release is signed off by two whole runs of the sign-off command, each on its own clean checkout of the release
+commit, each started first thing in a session:
+
+| Target | Configurations | Time and memory |
+|---|---|---|
+| `make signoff` | 1.0, and 1.1 under `--release`, side by side at two jobs each, then the own checks of both layouts | 2 h 59 min, 44.4 GB peak (r13, r14) |
+| `make signoff-lanes8` | the derivative alone under `--release` at four jobs, its hand-off views, the own checks of its layout, the equivalence of its final netlist, its mutant proofs, view sums and pin map | 2 h 52 min, 34.7 GB peak (r19) |
+
+The two together sign off a release that holds all three configurations; each prints `SIGNOFF PASS` for its own. They
+are split because of memory and time: the machine has 47 GB, and 1.0 and 1.1 side by side already peak at 44.4 GB, so
+the derivative's run (34.7 GB at its peak in r19) cannot join them; one after the other they take 5 h 51 min (r13 and
+r14, then r19), which leaves no room within the six hours that a session may spend before it lands for a restart of
+either. Commits after a release commit hold only the records of its runs.
 
 ## Targets
 
 Figures of 1.0 come from its release run r10 (commit `511269f`), those of 1.1 from run r12 (commit `7a4e9a1`) on the
-ECO's layout, which the release run r14 (commit `a2aa4d1`) measured again the same; `runs/` holds the record of each run. Figures that rest on the SRAM views, which are typical-only, are
-estimates (e).
+ECO's layout, which the release run r14 (commit `a2aa4d1`) measured again the same; `runs/` holds the record of each
+run. Figures that rest on the SRAM views, which are typical-only, are estimates (e).
 
 | Target | Specification | 1.0 (r10) | 1.1 (r12) |
 |---|---|---|---|
@@ -74,95 +89,95 @@ that `make eco-sources` builds; the control-port bench runs at four clock pairs,
 planted back, failing at 4.0 / 4.0 and 20.0 / 4.0 ns (the `faults` check's entry); the metal-only ECO stage with the
 md5 check of its start, its `[frozen]` table and goals; the ECO's synthesis like 1.0, proved equal to the final
 netlist by the `equiv` check; its hand-off views, with the unchanged LEF and the ECO's Liberty at SS and FF
-(`views/tekapo_fme_eco1_*.lib`, checked by `[[rebuilt]]`); the own checks on its layout (floorplan and spares with
-the used gates counted as used, the route record, scan shift, four-state reset, clock and cell figures, the per-macro
+(`views/tekapo_fme_eco1_*.lib`, checked by `[[rebuilt]]`); the own checks on its layout (floorplan and spares with the
+used gates counted as used, the route record, scan shift, four-state reset, clock and cell figures, the per-macro
 report `doc/macro_clock_eco1.rst`); the ECO's figures of record (r12, written to `runs/signoff.csv`); GDS and SPEF
 written without dates, so that every view rebuilds bit for bit; the per-macro report written in `build/` and copied
-into `doc/` only by `make macro-clock-doc`; `make signoff` running both configurations side by side; CI with the
-ECO's front checks, stage, floorplan and route checks and `[frozen]` (19 min 49 s in a fresh clone of `7a4e9a1`, 15 min 32 s in one of `94a90a1`, the release record added).
-Two whole runs side by side at two jobs each peaked at 44.4 GB of the machine's 47 (r13, r14).
+into `doc/` only by `make macro-clock-doc`; `make signoff` running both configurations side by side; CI with the ECO's
+front checks, stage, floorplan and route checks and `[frozen]` (19 min 49 s in a fresh clone of `7a4e9a1`, 15 min 32 s
+in one of `94a90a1`, the release record added). Two whole runs side by side at two jobs each peaked at 44.4 GB of the
+machine's 47 (r13, r14).
 
 Closed by the release run: `make signoff` on a clean checkout of `a2aa4d1` (r13, r14), with the ECO's `rtl` check
 (9,418 s) and its release bars, and every hand-off view of both configurations rebuilt bit for bit.
 
-Open:
+Closed since, with the sources of 2.0: every surviving mutant of 1.0's draw and of the ECO copy's is proved unable to
+reach an output. Bit 62 of the collocated word by the equivalence proof (`make mutant-proofs`); the half-stage
+predictor index bit by a miter of the rate unit and a proof of the closed loop that reads it, and the vertical-filter
+valid held high in lanes 2 and 3 by a miter of each lane under the block's own sequencer with a compare tree for each
+copy (`make mutant-proofs-miters`, sby on copies of 1.0's RTL). Four earlier attempts had missed them
+(`runs/r10_release.rst`). No item stays pending, and `signoff/pending` is removed.
 
-- Three mutants survive while both bars pass, in 1.0's draw and in the ECO copy's (`signoff/pending`, a row of the
-  project's own that the sign-off command does not judge): the half-stage predictor index bit and the vertical-filter
-  valid held high in lanes 2 and 3. Four attempts missed them (`runs/r10_release.rst`). A fourth survivor, bit 62 of
-  the collocated word, is proved equal to the design at the outputs (`make mutant-proofs`).
+Open: nothing of 1.0 or 1.1 but the release run of 2.0's commit, which judges both again (`make signoff`).
 
 Weaknesses: the three flops that the ECO adds are on no scan chain, so scan does not test the core-reset synchronizer,
 `abandoned`, their paths into the handshake, or the ID select; the control port's review led to two reset rules for
 the chip (a core reset of at least four `clk_ctl` cycles, `ctl_req` low in a control reset) in place of a reset
 handshake that the spare flops beside the port could not hold; the bench's control-port runs sample the core-reset
-sweep at 0.8417 / 40 ns (10 of 40 cases), make no control access during PU traffic, and reset at falling control
-edges only; the bench runs take 15 s on an idle machine and 26 to 60 s on a loaded one, against the 40 s asked; four
-lanes give about two passes over each 4K60 picture, not three (`doc/integration.rst`); the SRAM views are
-typical-only, so every figure at a macro pin is an estimate. What the sign-off command leaves out, as its notes say:
-the `rtl` check compares with `scan_en` = 0 and rests some compare points on random cycles (1,431 of 43,718 in r10);
-DRC runs on 104 of the die's 520 windows, and 73,553 markers in 15 rules that stock blocks break too are not judged;
-the kit has no LVS deck, so LVS traces metal to the cells' pins and extracts no device; the macros are black boxes in
-DRC and LVS; 1.0's `faults` check has nothing to judge, while the ECO's judges the planted 1.0 control port.
+sweep at 0.8417 / 40 ns (10 of 40 cases), make no control access during PU traffic, and reset at falling control edges
+only; the bench runs take 15 s on an idle machine and 26 to 60 s on a loaded one, against the 40 s asked; four lanes
+give about two passes over each 4K60 picture, not three (`doc/integration.rst`); the SRAM views are typical-only, so
+every figure at a macro pin is an estimate; the mutant miters start both copies from zeros, and the lane-valid miter's
+twin fails at an invariant that restates its change, not at a compared output. What the sign-off command leaves out,
+as its notes say: the `rtl` check compares with `scan_en` = 0 and rests some compare points on random cycles (1,431 of
+43,718 in r10); DRC runs on 104 of the die's 520 windows, and 73,553 markers in 15 rules that stock blocks break too
+are not judged; the kit has no LVS deck, so LVS traces metal to the cells' pins and extracts no device; the macros are
+black boxes in DRC and LVS; 1.0's `faults` check has nothing to judge, while the ECO's judges the planted 1.0 control
+port.
 
 ## Eight-lane derivative
 
-The derivative is built from the sources of this checkout by `make lanes8-gds` into `build/lanes8`. Its figures come
-from run r15 (its first layout, sources of commit `cca7b83`), the first whole sign-off run r16 on that layout, and
-run r17 on the layout with the M7 and M9 straps moved 4 um east (commit `434f20b`), which `make` now builds byte for
-byte. It is not signed off.
+The derivative is built from the sources of this checkout by `make lanes8-gds` into `build/lanes8`. Its layout is the
+one with the M7 and M9 straps moved 4 um east (run r17, commit `434f20b`), which `make` builds byte for byte (final DEF
+md5 `dd0d3f2e...`). Its figures come from run r15 (its first layout), r16 (the first whole run), r17 (the moved straps,
+whose rows stand in `runs/signoff.csv`) and r19, a whole run under the release bars on the same layout (commit
+`dbfa3ce`), with `rtl` included.
 
-r16 printed `SIGNOFF FAIL tekapo_fme_lanes8 (not signed off): 28 passed; failed: ir, record; not applicable: frozen,
-antenna, rebuilt, levels` after 3 h 10 min at four jobs, with the `rtl` check passing in 11,192 s and the run's
-processes peaking at 31.5 GB. r17 passed every check that it ran but `record`; it did not run `rtl`, whose three
-hours the session could not hold again, and the project's equivalence check proved its final netlist equal to the
-RTL instead (`runs/r16_lanes8_signoff.rst`).
+r19 printed `SIGNOFF PASS tekapo_fme_lanes8: 31 passed; not applicable: frozen, antenna, levels` after 9,391 s at four
+jobs, then passed the own checks of the layout, the equivalence of the final netlist, the mutant proofs, the view sums
+and the pin map (`runs/r19_lanes8_closure.rst`).
 
 | Target | Specification | Derivative |
 |---|---|---|
-| Setup and hold at SS with OCV, hold at FF | no negative slack, both modes | setup +13.2 ps, hold +6.6 ps (r16); setup +15.1 ps, hold +6.5 ps (r17) |
-| Static IR drop | at most 2% per rail | 2.50% VDD (r16, failed); 1.27% VDD, 1.44% VSS with the moved straps (r17) (e) |
-| SLVT share of cells | at most 32% | 17.1% (r17; 21.9% in r15) |
-| Clock insertion delay, `clk_core` | at most 350 ps | 269.9 ps SS, 166.1 ps FF (r17) |
-| Skew across flops and SRAM clock pins | at most 80 ps | 59.1 ps SS, 31.4 ps FF (r17) (e) |
-| Hold buffers | under 10% of cell area | 2.55% (r17) |
-| Half-to-quarter turnaround | at most 8 cycles | 5 cycles (bench, r16) |
-| 16x16 PU cycles | at most 176 with eight lanes | 167 cycles (bench, r16) |
-| Power on the workload, TT | none | 163.4 mW (r16), 163.0 mW (r17) (e) |
-| Cells | planned 127,000 | 99,839 at synthesis (r15); 114,599 placed and routed (r17) |
-| Die area | not yet a goal | 54,761 um2 (266.17 x 205.74 um) |
+| Setup and hold at SS with OCV, hold at FF | no negative slack, both modes | setup +15.1 ps, hold +6.5 ps (r19) |
+| Placed setup before the tree | within 5% of the period (-42.1 ps) | +10.0 ps at SS after the setup repair; hold -2.1 ps at FF before its repair |
+| Static IR drop | at most 2% per rail | 1.27% VDD, 1.44% VSS (r19) (e) |
+| SLVT share of cells | at most 32% | 17.13% (r19's own checks) |
+| Clock insertion delay, `clk_core` | at most 350 ps | 269.9 ps SS, 166.1 ps FF at the flops; 272.2 ps SS, 168.3 ps FF at the macros (r19's own checks) |
+| Skew across flops and SRAM clock pins | at most 80 ps | 59.1 ps SS, 31.4 ps FF (r19's own checks) (e) |
+| Hold buffers | under 10% of cell area | 2.55% (r19's own checks) |
+| Half-to-quarter turnaround | at most 8 cycles | 5 cycles (bench, r19) |
+| 16x16 PU cycles | at most 176 with eight lanes | 167 cycles (bench, r19) |
+| Power on the workload, TT | none | 163.0 mW (r19) (e) |
+| Cells | at most 200,000 planned | 99,097 judged by the size check (r19); 114,599 placed and routed (r17) |
+| Die area | 54,400 to 54,800 um2 | 54,761 um2 (266.17 x 205.74 um) |
 
 Closed for the derivative: its patched sources and eight-lane vectors; the plan's section (outline, floorplan, cycle
-budget, clock tree, grid and its drop split, scan chains), the interface and integration notes; its design review (L1
-to L5); the synthesis count and the fixed outline; the layout to GDS; the own checks with their bad cases on both
-layouts (r15, r17); the floorplan and routed pictures; the first whole sign-off run (r16) and its pending rows; the
-drop fixed by the moved straps (r17); the figures of record in `runs/signoff.csv` (r17); the proofs of four of its five
-surviving mutants; and CI with its front checks, flow through placement, early check, floorplan and scan check,
-equivalence and mutant proofs.
+budget, clock tree, grid and its drop split, scan chains); its design review (L1 to L5); the synthesis count and the
+fixed outline, now a locked goal; the layout to GDS; the setup repair before the tree, with the placed-timing rule met
+again on the layout that `make` builds; the drop fixed by the moved straps (r17); the figures of record (r17); the
+whole run under the release bars with `rtl` (r19), after which its pending rows for `ir` and `record` are gone; the own
+checks with their bad cases; the hand-off views (`make lanes8-views`), each rebuilt bit for bit, with the committed LEF
+and Liberty checked by `[[rebuilt]]`; the per-macro report over all 18 macro clock pins from r19's parasitics
+(`doc/macro_clock_lanes8.rst`); the pin map with its supply pins; the integration and release notes; the floorplan and
+routed pictures; the proofs of all five surviving mutants (`make mutant-proofs-lanes8`), each with a bad twin, in CI.
 
-Open for the derivative:
+Open for the derivative: its release run, `make signoff-lanes8` on a clean checkout of the release commit, beside
+`make signoff` on another.
 
-- No whole run has judged the layout that `make` now builds: r17 left out `rtl` (and `coverage`, `mutants` and
-  `faults`, whose sources r16 judged). Its pending rows for `ir` and `record` go once such a run passes them.
-- Bit 8 of the half-stage predictor index survives in the derivative's draw as in 1.0's, traced by hand as unreachable
-  but without a proof from committed files (`signoff/pending`).
-- The outline is not yet a locked goal; it joins the locked limits at the derivative's release.
-- `make signoff` covers 1.0 and 1.1 only. The derivative's whole run is `make lanes8-signoff`, and the plan for
-  signing off all three configurations within a session's six hours is in `runs/r16_lanes8_signoff.rst`.
-
-Weaknesses of the derivative's checks: the `rtl` check rested 2,185 of 50,393 compare points on random cycles (r16);
+Weaknesses of the derivative's checks: the `rtl` check rested 2,181 of 50,393 compare points on random cycles (r19);
 DRC ran on 114 of the die's 567 windows; LVS traces metal to the cells' pins and extracts no device; the mutant miters
-start both copies from zeros, so equal but arbitrary power-up states are not covered; r16 shared the machine with CI,
-r17 and the own checks, so its times and memory are upper bounds, and its processes' memory was sampled from 13
-minutes after its start.
+start both copies from zeros, so equal but arbitrary power-up states are not covered, and the sequencer is read
+without its one assertion, which the front end does not take; r19 shared the machine with CI and the mutant proofs, so
+its times are upper bounds.
 
 ## Tools
 
-The sign-off command `signoff` (configured in `signoff/tekapo_fme.toml` for 1.0, `signoff/tekapo_fme_eco1.toml`
-for 1.1 and `signoff/tekapo_fme_lanes8.toml` for the eight-lane derivative, each with its locked limits) is the project's sign-off, and the project needs it installed. The synthesis,
-layout, simulation and equivalence tools, their versions and which one runs each step are listed in
-`tools/README.rst`. The flow also uses OpenROAD (extraction for the hand-off views and the drop split), Verilator,
-KLayout and Python 3.
+The sign-off command `signoff` (configured in `signoff/tekapo_fme.toml` for 1.0, `signoff/tekapo_fme_eco1.toml` for
+1.1 and `signoff/tekapo_fme_lanes8.toml` for the eight-lane derivative, each with its locked limits) is the project's
+sign-off, and the project needs it installed. The synthesis, layout, simulation and equivalence tools, their versions
+and which one runs each step are listed in `tools/README.rst`. The flow also uses OpenROAD (extraction for the
+hand-off views and the drop split), Yosys with sby (the mutant miters), Verilator, KLayout and Python 3 with docutils.
 
 ## Use
 
@@ -174,12 +189,13 @@ It runs two sides at once, each with its own log in `build/ci`:
 
 | Configuration | What CI runs |
 |---|---|
-| 1.0 | the model's self-checks and the vectors of both lane counts against a fresh generation; the sign-off command's lock, design, bench, coverage and mutants; the flow through placement with placed timing, the floorplan and scan check and its bad cases, the outline check and the early check; equivalence of the placed netlist; scan shift and the four-state reset with their bad cases; the collocated-word proof and its bad cases |
+| 1.0 | the model's self-checks and the vectors of both lane counts against a fresh generation; the sign-off command's lock, design, bench, coverage and mutants; the flow through placement with placed timing, the floorplan and scan check and its bad cases, the outline check and the early check; equivalence of the placed netlist; scan shift and the four-state reset with their bad cases; the proofs of its four surviving mutants and their bad cases |
 | 1.1 | lock, design, bench, coverage and mutants on the patched copy; the 1.0 layout to its final DEF with the md5 check, the ECO stage, the floorplan and spare check and the route record with their bad cases, and `[frozen]` |
-| eight-lane derivative | lock, design, bench, coverage and mutants on its patched copy; its flow through placement with placed timing, the floorplan and scan check and its bad cases, the outline check and the early check; equivalence of its placed netlist; the proofs of four surviving mutants and their bad cases |
+| eight-lane derivative | lock, design, bench, coverage and mutants on its patched copy; its flow through placement with placed timing, the floorplan and scan check and its bad cases, the outline check and the early check; equivalence of its placed netlist; the proofs of five surviving mutants and their bad cases |
+| documents | every `.rst` under `doc/` and `runs/` parsed without a warning and with every picture present, and the check's two bad cases |
 
-A fresh clone of `ec1d534` passed CI in 15 min 31 s, and one of `3d34aa6` in 22 min 7 s while a whole sign-off run
-loaded the machine. One of `be0ed40` stopped in the sign-off command's own mutants check, which could not start a
+A fresh clone of `ec1d534` passed CI in 15 min 31 s, one of `3d34aa6` in 22 min 7 s while a whole sign-off run
+loaded the machine, and one of `00ad4b5` in 16 min 43 s beside the whole run r19. One of `be0ed40` stopped in the sign-off command's own mutants check, which could not start a
 bench script (`prlimit: ... Text file busy`), a race inside the command that the next run did not meet.
 
 | Target | Builds |
@@ -195,7 +211,7 @@ bench script (`prlimit: ... Text file busy`), a race inside the command that the
 | `make signoff` | 1.0 and the ECO from a clean checkout, the sign-off command on both configurations side by side (the ECO's under `--release`), and the own checks on both layouts |
 | `make macro-clock-report`, `make macro-clock-doc MACRO_CLOCK_RUN=rNN` | the per-macro clock arrival and slack report in `build/`, and its copy into `doc/` with its run named |
 | `make pin-map` | the pin map by edge, layer and order and the supply pins, from the built LEF |
-| `make mutant-proofs`, `make mutant-proofs-long` | the proof of the collocated-word survivor; the three-hour proofs of the three undecided survivors |
+| `make mutant-proofs`, `make mutant-proofs-miters` | the proofs of 1.0's four surviving mutants: the collocated-word bit by the equivalence proof, the other three by miters in sby; `make mutant-proofs-long` is the earlier three-hour attempt on those three |
 | `make ir-split` | the static drop at the worst places split by grid level, from a sign-off run |
 | `make ci-flow` | placement, placed timing, the floorplan and scan check and the early sign-off check |
 | `make lanes8-sources` | the eight-lane derivative's patched copy in `build/lanes8` (RTL, bench, design description) |
@@ -203,6 +219,11 @@ bench script (`prlimit: ... Text file busy`), a race inside the command that the
 | `make lanes8-own-checks`, `make lanes8-pictures` | the own checks on the derivative's layout with their bad cases; its floorplan and routed pictures in `doc/images` |
 | `make lanes8-routed-reports`, `make lanes8-ir-split` | the derivative's routed timing, and its drop split by level from its whole run |
 | `make lanes8-signoff` | the sign-off command's whole run on the derivative, with its wall time and sampled memory |
+| `make lanes8-views`, `make lanes8-view-manifest`, `make lanes8-pin-map` | the derivative's hand-off views in `build/lanes8/views`, their sizes and sums, and its pin map |
+| `make lanes8-macro-clock-doc MACRO_CLOCK_RUN=rNN` | the derivative's per-macro clock report on the parasitics of its whole run, into `doc/macro_clock_lanes8.rst` |
+| `make signoff-lanes8` | the derivative's release run: views, the whole run under `--release`, own checks, equivalence, mutant proofs, view sums and pin map |
+| `make mutant-proofs-lanes8` | the proofs of the derivative's five surviving mutants on its patched copy, with their bad twins in `make mutant-proofs-lanes8-bad` |
+| `make check-docs`, `make check-docs-bad` | every `.rst` under `doc/` and `runs/` parsed without a warning, and the check seen failing on a broken table and a missing picture |
 | `python3 model/generate.py` | the test vectors in `tests/cases` from the reference model |
 
 To rebuild every hand-off view from a clean checkout, make `build/` a link to an empty folder outside the checkout
@@ -214,10 +235,11 @@ sign-off run checks.
 - `doc/plan.rst`: the design, pipeline, arithmetic, memories, floorplan, power grid, spare cells and clocking.
 - `doc/interface.rst`: ports, records, registers and the outcome where requests meet.
 - `doc/integration.rst`: what the chip level provides and can rely on.
-- `doc/macro_clock.rst`, `doc/macro_clock_eco1.rst`: clock arrival and slack at each macro of 1.0 and of the ECO
-  (generated).
+- `doc/macro_clock.rst`, `doc/macro_clock_eco1.rst`, `doc/macro_clock_lanes8.rst`: clock arrival and slack at each
+  macro of 1.0, of the ECO and of the eight-lane derivative (generated).
 - `doc/design_review.rst`: review findings, their fixes and the tests that cover them.
-- `doc/release_notes.rst`: what releases 1.0 and 1.1 hold, the ECO, and the known limitations.
+- `doc/release_notes.rst`: what releases 1.0, 1.1 and 2.0 hold, the ECO, how 2.0 differs from 1.1, and the known
+  limitations.
 - `doc/plan.rst`, section Eight-lane derivative: the derivative's outline, floorplan, cycle budget, clock tree, grid and
   scan chains.
 - `runs/index.rst`: the table of runs, with a record of each run that decided something.
