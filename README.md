@@ -33,8 +33,9 @@ patched copy), on its own outline of 266.17 x 205.74 um (54,761 um2, now a locke
 and layout (`flow/lanes8.mk`), its own sign-off configuration (`signoff/tekapo_fme_lanes8.toml`) and hand-off views
 (`make lanes8-views`). On the layout that `make` builds, a whole run of the sign-off command under the release bars
 (run r19, commit `dbfa3ce`) printed `SIGNOFF PASS tekapo_fme_lanes8: 31 passed; not applicable: frozen, antenna,
-levels` (`runs/r19_lanes8_closure.rst`). Its release runs, `make signoff` and `make signoff-lanes8` on clean checkouts
-of one commit, have not been made (Sign-off below).
+levels` (`runs/r19_lanes8_closure.rst`). The release commit of 2.0 is `c168622`. Its release runs, `make signoff` and
+`make signoff-lanes8` each on a clean checkout of that commit, have not been made (Sign-off below); until both print
+`SIGNOFF PASS`, 2.0 is not signed off.
 
 ## Sign-off
 
@@ -162,8 +163,9 @@ and Liberty checked by `[[rebuilt]]`; the per-macro report over all 18 macro clo
 (`doc/macro_clock_lanes8.rst`); the pin map with its supply pins; the integration and release notes; the floorplan and
 routed pictures; the proofs of all five surviving mutants (`make mutant-proofs-lanes8`), each with a bad twin, in CI.
 
-Open for the derivative: its release run, `make signoff-lanes8` on a clean checkout of the release commit, beside
-`make signoff` on another.
+Open for the derivative: its release run, `make signoff-lanes8` on a clean checkout of the release commit `c168622`,
+beside `make signoff` on another. At that commit, in the working build folder, 1.0's final DEF rebuilt with r10's md5
+sum and every hand-off view of 1.0 and 1.1 with r13's sums, and every view of the derivative with r19's.
 
 Weaknesses of the derivative's checks: the `rtl` check rested 2,181 of 50,393 compare points on random cycles (r19);
 DRC ran on 114 of the die's 567 windows; LVS traces metal to the cells' pins and extracts no device; the mutant miters
@@ -195,7 +197,8 @@ It runs two sides at once, each with its own log in `build/ci`:
 | documents | every `.rst` under `doc/` and `runs/` parsed without a warning and with every picture present, and the check's two bad cases |
 
 A fresh clone of `ec1d534` passed CI in 15 min 31 s, one of `3d34aa6` in 22 min 7 s while a whole sign-off run
-loaded the machine, and one of `00ad4b5` in 16 min 43 s beside the whole run r19. One of `be0ed40` stopped in the sign-off command's own mutants check, which could not start a
+loaded the machine, one of `00ad4b5` in 16 min 43 s beside the whole run r19, and one of the release commit
+`c168622` in 19 min 49 s beside a rebuild of 1.0's and 1.1's views. One of `be0ed40` stopped in the sign-off command's own mutants check, which could not start a
 bench script (`prlimit: ... Text file busy`), a race inside the command that the next run did not meet.
 
 | Target | Builds |
