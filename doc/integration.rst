@@ -218,9 +218,10 @@ The eight-lane derivative, ``tekapo_fme_lanes8``, is planned as release 2.0. It 
 rules of 1.1 and reads 8 in ``LANES`` and 0x464D4502 in ``ID`` (*Tekapo-FME interface*). Its outline, grid, clock tree
 and layout are its own. The level keeps the name ``tekapo_fme`` in every view, so a chip holds either configuration,
 not both. The figures below come from the derivative's layout that ``make`` builds (final DEF md5 ``dd0d3f2e...``):
-the sign-off command's figures from run r17, the per-macro report from the parasitics of run r19's extraction, and
-the pin map from the LEF that ``make lanes8-views`` writes. Run r19, a whole run on the same layout under the release
-bars, is recorded in *Runs*. The derivative is not signed off until its release run.
+the sign-off command's figures from run r17, the per-macro report from the parasitics of run r20's extraction, and
+the pin map from the LEF that ``make lanes8-views`` writes. Runs r19 and r20, whole runs on the same layout under the
+release bars, measured the same figures; r20 is the derivative's release run on the release commit ``c168622``
+(*Runs*). Release 2.0 is signed off once ``make signoff`` on the same commit passes for 1.0 and 1.1 as well.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -397,5 +398,5 @@ Open items
 ----------
 
 Sign-off's pending list is empty. Four of the 50 mutants of 1.0's draw survive while both bars pass (r10), and five of
-the derivative's (r16, r19): each is proved unable to reach an output (``make mutant-proofs``,
+the derivative's (r16, r19, r20): each is proved unable to reach an output (``make mutant-proofs``,
 ``make mutant-proofs-miters``, ``make mutant-proofs-lanes8``), so none of them changes what the chip level sees.

@@ -8,8 +8,9 @@ Release 2.0 is the eight-lane derivative, ``tekapo_fme_lanes8``: release 1.1 wit
 outline, grid and layout of its own, for an encoder that makes three motion search passes over each 4K60 picture.
 It is not released yet. A release is signed off by two whole runs on clean checkouts of one commit,
 ``make signoff`` (1.0 and 1.1) and ``make signoff-lanes8`` (2.0 under the release bars), each started first in a
-session, and neither has been made for 2.0 (README, Sign-off). The figures below come from the layout that ``make``
-builds today, which the release run will judge again.
+session (README, Sign-off). The release commit is ``c168622``. On a clean checkout of it, ``make signoff-lanes8``
+(run r20) printed ``SIGNOFF PASS tekapo_fme_lanes8`` and passed the own checks; ``make signoff`` on another has not
+been made. The figures below come from the layout that ``make`` builds, which r20 judged.
 
 .. figure:: images/lanes8_layout.png
 
@@ -59,8 +60,8 @@ Figures
 ~~~~~~~
 
 Each figure names its run; r17 is the sign-off command on the layout that ``make`` builds, with every check but
-``rtl``, ``coverage``, ``mutants`` and ``faults``, and r19 is a whole run on the same layout under the release bars
-(*Runs*). Figures that rest on the macros' typical-only views are estimates (marked e).
+``rtl``, ``coverage``, ``mutants`` and ``faults``; r19 is a whole run on the same layout under the release bars,
+and r20 the release run on the release commit, each with the same figures as r17's column (*Runs*). Figures that rest on the macros' typical-only views are estimates (marked e).
 
 ===========================================  =========================  ====================  ====================
 Figure                                       Specification              1.1 (r12)             2.0 (r17)
@@ -83,13 +84,14 @@ SLVT share of cells                          at most 32%                23.9%   
 hold buffers                                 under 10% of cell area     2.5%                  2.55%
 ===========================================  =========================  ====================  ====================
 
-The derivative's draw of mutants leaves five survivors while both bars pass (r16 and r19), and each is proved unable
+The derivative's draw of mutants leaves five survivors while both bars pass (r16, r19 and r20), and each is proved unable
 to reach an output (``make mutant-proofs-lanes8``, *Runs*), so none stays on the pending row.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The release runs of 2.0: ``make signoff`` and ``make signoff-lanes8`` on clean checkouts of the release commit.
+- The second release run of 2.0: ``make signoff`` (1.0 and 1.1) on a clean checkout of the release commit
+  ``c168622``; the first, ``make signoff-lanes8``, passed (r20).
 - The limitations of 1.0 that 1.1 kept stand for 2.0 too, except the throughput: eight lanes give 3.66 passes of
   16 x 16 PUs over each 3840 x 2160 picture at 60 pictures a second, and 3.43 at 4096 samples wide.
 

@@ -27,6 +27,7 @@ r15    eight lanes, first layout        GDS               -71.9 /   -6.5 / 0   +
 r16    eight lanes, whole sign-off      sign-off, FAIL    +13.2     0          +6.6      8 tracks    0      13,886
 r17    eight lanes, straps moved east   sign-off but rtl  +15.1     0          +6.5      6 tracks    0      13,886
 r19    eight lanes, --release, rtl      sign-off, PASS    +15.1     0          +6.5      6 tracks    0      13,886
+r20    2.0's release run, eight lanes   sign-off, PASS    +15.1     0          +6.5      6 tracks    0      13,886
 =====  ===============================  ================  ========  =========  ========  ==========  =====  ===========
 
 In r04 the first WNS and TNS are at placement and the second after routing and the ECO. In r05 the sign-off command's
@@ -44,5 +45,6 @@ whole run on r15's layout, which failed the static drop on VDD (2.50%) and the r
 its slack check in both modes at every corner (``r16_lanes8_signoff.rst``). r17 is the layout with the M7 and M9 straps
 moved 4 um east, judged by the sign-off command without ``rtl`` and by the own checks (same record). r19 is the whole
 run of that layout under the release bars, with ``rtl`` (``r19_lanes8_closure.rst``); r18, the same run on an earlier
-commit, stopped with its machine and has no results. In r16, r17 and r19 WNS and hold are the sign-off command's worst
-setup at SS and worst hold at FF.
+commit, stopped with its machine and has no results. r20 is the derivative's release run, ``make signoff-lanes8`` on
+a clean checkout of 2.0's release commit ``c168622`` (``r20_lanes8_release.rst``). In r16, r17, r19 and r20 WNS and
+hold are the sign-off command's worst setup at SS and worst hold at FF.

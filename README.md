@@ -33,9 +33,11 @@ patched copy), on its own outline of 266.17 x 205.74 um (54,761 um2, now a locke
 and layout (`flow/lanes8.mk`), its own sign-off configuration (`signoff/tekapo_fme_lanes8.toml`) and hand-off views
 (`make lanes8-views`). On the layout that `make` builds, a whole run of the sign-off command under the release bars
 (run r19, commit `dbfa3ce`) printed `SIGNOFF PASS tekapo_fme_lanes8: 31 passed; not applicable: frozen, antenna,
-levels` (`runs/r19_lanes8_closure.rst`). The release commit of 2.0 is `c168622`. Its release runs, `make signoff` and
-`make signoff-lanes8` each on a clean checkout of that commit, have not been made (Sign-off below); until both print
-`SIGNOFF PASS`, 2.0 is not signed off.
+levels` (`runs/r19_lanes8_closure.rst`). The release commit of 2.0 is `c168622`. The first of its two release runs,
+`make signoff-lanes8` on a clean checkout of that commit (run r20), printed `SIGNOFF PASS tekapo_fme_lanes8: 31 passed;
+not applicable: frozen, antenna, levels` and passed the own checks, proofs, view sums and pin map
+(`runs/r20_lanes8_release.rst`). The second, `make signoff` for 1.0 and 1.1 on its own clean checkout of the same
+commit, has not been made (Sign-off below); until it prints `SIGNOFF PASS` for both, 2.0 is not signed off.
 
 ## Sign-off
 
@@ -45,13 +47,13 @@ commit, each started first thing in a session:
 | Target | Configurations | Time and memory |
 |---|---|---|
 | `make signoff` | 1.0, and 1.1 under `--release`, side by side at two jobs each, then the own checks of both layouts | 2 h 59 min, 44.4 GB peak (r13, r14) |
-| `make signoff-lanes8` | the derivative alone under `--release` at four jobs, its hand-off views, the own checks of its layout, the equivalence of its final netlist, its mutant proofs, view sums and pin map | 2 h 52 min, 34.7 GB peak (r19) |
+| `make signoff-lanes8` | the derivative alone under `--release` at four jobs, its hand-off views, the own checks of its layout, the equivalence of its final netlist, its mutant proofs, view sums and pin map | 3 h 9 min, 30.9 GB peak (r20); 2 h 52 min, 34.7 GB (r19) |
 
 The two together sign off a release that holds all three configurations; each prints `SIGNOFF PASS` for its own. They
 are split because of memory and time: the machine has 47 GB, and 1.0 and 1.1 side by side already peak at 44.4 GB, so
-the derivative's run (34.7 GB at its peak in r19) cannot join them; one after the other they take 5 h 51 min (r13 and
-r14, then r19), which leaves no room within the six hours that a session may spend before it lands for a restart of
-either. Commits after a release commit hold only the records of its runs.
+the derivative's run (30.9 GB at its peak in r20, 34.7 GB in r19) cannot join them; one after the other they take
+6 h 8 min (r13 and r14, then r20), more than the six hours that a session may spend before it lands. Commits after a
+release commit hold only the records of its runs.
 
 ## Targets
 
@@ -131,26 +133,28 @@ port.
 The derivative is built from the sources of this checkout by `make lanes8-gds` into `build/lanes8`. Its layout is the
 one with the M7 and M9 straps moved 4 um east (run r17, commit `434f20b`), which `make` builds byte for byte (final DEF
 md5 `dd0d3f2e...`). Its figures come from run r15 (its first layout), r16 (the first whole run), r17 (the moved straps,
-whose rows stand in `runs/signoff.csv`) and r19, a whole run under the release bars on the same layout (commit
-`dbfa3ce`), with `rtl` included.
+whose rows stand in `runs/signoff.csv`), r19, a whole run under the release bars on the same layout (commit
+`dbfa3ce`), with `rtl` included, and r20, the derivative's release run on a clean checkout of the release commit
+`c168622`.
 
-r19 printed `SIGNOFF PASS tekapo_fme_lanes8: 31 passed; not applicable: frozen, antenna, levels` after 9,391 s at four
-jobs, then passed the own checks of the layout, the equivalence of the final netlist, the mutant proofs, the view sums
-and the pin map (`runs/r19_lanes8_closure.rst`).
+r20 printed `SIGNOFF PASS tekapo_fme_lanes8: 31 passed; not applicable: frozen, antenna, levels` after 10,174 s at
+four jobs, then passed the own checks of the layout, the equivalence of the final netlist, the mutant proofs, the view
+sums and the pin map (`runs/r20_lanes8_release.rst`); all but one of the command's 139 figures, and every own check's
+figure and view sum, equal r19's (`runs/r19_lanes8_closure.rst`).
 
 | Target | Specification | Derivative |
 |---|---|---|
-| Setup and hold at SS with OCV, hold at FF | no negative slack, both modes | setup +15.1 ps, hold +6.5 ps (r19) |
-| Placed setup before the tree | within 5% of the period (-42.1 ps) | +10.0 ps at SS after the setup repair; hold -2.1 ps at FF before its repair |
-| Static IR drop | at most 2% per rail | 1.27% VDD, 1.44% VSS (r19) (e) |
-| SLVT share of cells | at most 32% | 17.13% (r19's own checks) |
-| Clock insertion delay, `clk_core` | at most 350 ps | 269.9 ps SS, 166.1 ps FF at the flops; 272.2 ps SS, 168.3 ps FF at the macros (r19's own checks) |
-| Skew across flops and SRAM clock pins | at most 80 ps | 59.1 ps SS, 31.4 ps FF (r19's own checks) (e) |
-| Hold buffers | under 10% of cell area | 2.55% (r19's own checks) |
-| Half-to-quarter turnaround | at most 8 cycles | 5 cycles (bench, r19) |
-| 16x16 PU cycles | at most 176 with eight lanes | 167 cycles (bench, r19) |
-| Power on the workload, TT | none | 163.0 mW (r19) (e) |
-| Cells | at most 200,000 planned | 99,097 judged by the size check (r19); 114,599 placed and routed (r17) |
+| Setup and hold at SS with OCV, hold at FF | no negative slack, both modes | setup +15.1 ps, hold +6.5 ps (r20) |
+| Placed setup before the tree | within 5% of the period (-42.1 ps) | +10.0 ps at SS after the setup repair; hold -2.1 ps at FF before its repair (layout of r19 and r20) |
+| Static IR drop | at most 2% per rail | 1.27% VDD, 1.44% VSS (r20) (e) |
+| SLVT share of cells | at most 32% | 17.13% (r20's own checks) |
+| Clock insertion delay, `clk_core` | at most 350 ps | 269.9 ps SS, 166.1 ps FF at the flops; 272.2 ps SS, 168.3 ps FF at the macros (r20's own checks) |
+| Skew across flops and SRAM clock pins | at most 80 ps | 59.1 ps SS, 31.4 ps FF (r20's own checks) (e) |
+| Hold buffers | under 10% of cell area | 2.55% (r20's own checks) |
+| Half-to-quarter turnaround | at most 8 cycles | 5 cycles (bench, r20) |
+| 16x16 PU cycles | at most 176 with eight lanes | 167 cycles (bench, r20) |
+| Power on the workload, TT | none | 163.0 mW (r20) (e) |
+| Cells | at most 200,000 planned | 99,097 judged by the size check (r20); 114,599 placed and routed (r17) |
 | Die area | 54,400 to 54,800 um2 | 54,761 um2 (266.17 x 205.74 um) |
 
 Closed for the derivative: its patched sources and eight-lane vectors; the plan's section (outline, floorplan, cycle
@@ -159,19 +163,21 @@ fixed outline, now a locked goal; the layout to GDS; the setup repair before the
 again on the layout that `make` builds; the drop fixed by the moved straps (r17); the figures of record (r17); the
 whole run under the release bars with `rtl` (r19), after which its pending rows for `ir` and `record` are gone; the own
 checks with their bad cases; the hand-off views (`make lanes8-views`), each rebuilt bit for bit, with the committed LEF
-and Liberty checked by `[[rebuilt]]`; the per-macro report over all 18 macro clock pins from r19's parasitics
+and Liberty checked by `[[rebuilt]]`; the per-macro report over all 18 macro clock pins from r20's parasitics
 (`doc/macro_clock_lanes8.rst`); the pin map with its supply pins; the integration and release notes; the floorplan and
-routed pictures; the proofs of all five surviving mutants (`make mutant-proofs-lanes8`), each with a bad twin, in CI.
+routed pictures; the proofs of all five surviving mutants (`make mutant-proofs-lanes8`), each with a bad twin, in CI;
+its release run r20, `make signoff-lanes8` on a clean checkout of the release commit `c168622`, with every view's sum
+equal to r19's.
 
-Open for the derivative: its release run, `make signoff-lanes8` on a clean checkout of the release commit `c168622`,
-beside `make signoff` on another. At that commit, in the working build folder, 1.0's final DEF rebuilt with r10's md5
-sum and every hand-off view of 1.0 and 1.1 with r13's sums, and every view of the derivative with r19's.
+Open for the derivative: nothing of its own; release 2.0 still waits for `make signoff` on a clean checkout of
+`c168622`, which judges 1.0 and 1.1. At that commit, in the working build folder, 1.0's final DEF rebuilt with r10's
+md5 sum and every hand-off view of 1.0 and 1.1 with r13's sums.
 
-Weaknesses of the derivative's checks: the `rtl` check rested 2,181 of 50,393 compare points on random cycles (r19);
+Weaknesses of the derivative's checks: the `rtl` check rested 2,181 of 50,393 compare points on random cycles (r20);
 DRC ran on 114 of the die's 567 windows; LVS traces metal to the cells' pins and extracts no device; the mutant miters
 start both copies from zeros, so equal but arbitrary power-up states are not covered, and the sequencer is read
 without its one assertion, which the front end does not take; r19 shared the machine with CI and the mutant proofs, so
-its times are upper bounds.
+its times are upper bounds, while r20 ran alone.
 
 ## Tools
 
