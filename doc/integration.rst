@@ -221,7 +221,8 @@ not both. The figures below come from the derivative's layout that ``make`` buil
 the sign-off command's figures from run r17, the per-macro report from the parasitics of run r20's extraction, and
 the pin map from the LEF that ``make lanes8-views`` writes. Runs r19 and r20, whole runs on the same layout under the
 release bars, measured the same figures; r20 is the derivative's release run on the release commit ``c168622``
-(*Runs*). Release 2.0 is signed off once ``make signoff`` on the same commit passes for 1.0 and 1.1 as well.
+(*Runs*). ``make signoff`` on another clean checkout of the same commit passed for 1.0 and 1.1 as well (run r21), so
+release 2.0 is signed off.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

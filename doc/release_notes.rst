@@ -6,11 +6,13 @@ Release 2.0
 
 Release 2.0 is the eight-lane derivative, ``tekapo_fme_lanes8``: release 1.1 with eight interpolation lanes, on an
 outline, grid and layout of its own, for an encoder that makes three motion search passes over each 4K60 picture.
-It is not released yet. A release is signed off by two whole runs on clean checkouts of one commit,
-``make signoff`` (1.0 and 1.1) and ``make signoff-lanes8`` (2.0 under the release bars), each started first in a
-session (README, Sign-off). The release commit is ``c168622``. On a clean checkout of it, ``make signoff-lanes8``
-(run r20) printed ``SIGNOFF PASS tekapo_fme_lanes8`` and passed the own checks; ``make signoff`` on another has not
-been made. The figures below come from the layout that ``make`` builds, which r20 judged.
+Release 2.0 is commit ``c168622``, signed off. A release is signed off by two whole runs on clean checkouts of one
+commit, ``make signoff`` (1.0 and 1.1) and ``make signoff-lanes8`` (2.0 under the release bars), each started first in
+a session (README, Sign-off). On one clean checkout of ``c168622``, ``make signoff-lanes8`` (run r20) printed
+``SIGNOFF PASS tekapo_fme_lanes8`` and passed the own checks; on another, ``make signoff`` (run r21) printed ``SIGNOFF
+PASS`` for ``tekapo_fme_eco1`` under ``--release`` and for ``tekapo_fme``, with the figures and view sums of their
+releases, and passed the own checks of both layouts. The figures below come from the layout that ``make`` builds,
+which r20 judged.
 
 .. figure:: images/lanes8_layout.png
 
@@ -90,8 +92,6 @@ to reach an output (``make mutant-proofs-lanes8``, *Runs*), so none stays on the
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The second release run of 2.0: ``make signoff`` (1.0 and 1.1) on a clean checkout of the release commit
-  ``c168622``; the first, ``make signoff-lanes8``, passed (r20).
 - The limitations of 1.0 that 1.1 kept stand for 2.0 too, except the throughput: eight lanes give 3.66 passes of
   16 x 16 PUs over each 3840 x 2160 picture at 60 pictures a second, and 3.43 at 4096 samples wide.
 

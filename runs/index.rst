@@ -28,6 +28,8 @@ r16    eight lanes, whole sign-off      sign-off, FAIL    +13.2     0          +
 r17    eight lanes, straps moved east   sign-off but rtl  +15.1     0          +6.5      6 tracks    0      13,886
 r19    eight lanes, --release, rtl      sign-off, PASS    +15.1     0          +6.5      6 tracks    0      13,886
 r20    2.0's release run, eight lanes   sign-off, PASS    +15.1     0          +6.5      6 tracks    0      13,886
+r21    2.0's release run, 1.0 and 1.1   sign-off, PASS    +25.6 /   0          +6.4 /    1 edge /    0      10,667 /
+                                                          +23.6                +6.5      n/a                10,729
 =====  ===============================  ================  ========  =========  ========  ==========  =====  ===========
 
 In r04 the first WNS and TNS are at placement and the second after routing and the ECO. In r05 the sign-off command's
@@ -48,3 +50,7 @@ run of that layout under the release bars, with ``rtl`` (``r19_lanes8_closure.rs
 commit, stopped with its machine and has no results. r20 is the derivative's release run, ``make signoff-lanes8`` on
 a clean checkout of 2.0's release commit ``c168622`` (``r20_lanes8_release.rst``). In r16, r17, r19 and r20 WNS and
 hold are the sign-off command's worst setup at SS and worst hold at FF.
+
+r21 is the other release run of 2.0, ``make signoff`` on its own clean checkout of ``c168622``: the sign-off command
+on 1.0 and, under ``--release``, on the ECO, side by side, with every figure of r13 and r14; its first figure in
+each column is 1.0's and the second the ECO's (``r21_release.rst``).

@@ -7,7 +7,7 @@ started first in its session and ran alone on the machine. It builds the derivat
 the sign-off command on ``signoff/tekapo_fme_lanes8.toml`` under ``--release`` with four jobs and ``rtl`` included,
 then the own checks of the layout, the equivalence of the final netlist, the mutant proofs, the view sums and the pin
 map. It is the first of the two release runs of 2.0; the second, ``make signoff`` for 1.0 and 1.1 on its own clean
-checkout of the same commit, is still to be made.
+checkout of the same commit, is still to be made (it passed later as run r21, ``r21_release.rst``).
 
 .. code-block:: text
 

@@ -7,7 +7,7 @@ against a two-entry AMVP predictor list, and returns the refined quarter-sample 
 block, `tekapo_fme`, in ASAP7 at 1.188 GHz with 17 SRAM macros. The repository holds three configurations of it:
 release 1.0 with four interpolation lanes and release 1.1, a metal-only ECO of 1.0 that corrects the control port,
 both signed off; and the eight-lane derivative `tekapo_fme_lanes8`, release 1.1 with eight lanes on an outline and
-layout of its own, which gives three search passes over each 4K60 picture and is being closed as release 2.0.
+layout of its own, which gives three search passes over each 4K60 picture and is release 2.0, signed off.
 
 ![Routed layout of the eight-lane derivative, cells by lane and unit over the macro outlines](doc/images/lanes8_layout.png)
 
@@ -28,16 +28,18 @@ tekapo_fme_eco1: 32 passed; not applicable: antenna, levels` (run r14, with `[fr
 cells added, removed, resized or moved, 35 nets rerouted), then passed the own checks of both layouts
 (`runs/r13_release.rst`). The ECO's figures of record come from run r12 (`runs/r12_eco.rst`).
 
-Release 2.0, the eight-lane derivative, is not released. It is release 1.1 with `LANES` = 8 (`lanes8/rtl.patch` on the
-patched copy), on its own outline of 266.17 x 205.74 um (54,761 um2, now a locked goal) with its own grid, clock tree
-and layout (`flow/lanes8.mk`), its own sign-off configuration (`signoff/tekapo_fme_lanes8.toml`) and hand-off views
-(`make lanes8-views`). On the layout that `make` builds, a whole run of the sign-off command under the release bars
-(run r19, commit `dbfa3ce`) printed `SIGNOFF PASS tekapo_fme_lanes8: 31 passed; not applicable: frozen, antenna,
-levels` (`runs/r19_lanes8_closure.rst`). The release commit of 2.0 is `c168622`. The first of its two release runs,
-`make signoff-lanes8` on a clean checkout of that commit (run r20), printed `SIGNOFF PASS tekapo_fme_lanes8: 31 passed;
-not applicable: frozen, antenna, levels` and passed the own checks, proofs, view sums and pin map
-(`runs/r20_lanes8_release.rst`). The second, `make signoff` for 1.0 and 1.1 on its own clean checkout of the same
-commit, has not been made (Sign-off below); until it prints `SIGNOFF PASS` for both, 2.0 is not signed off.
+Release 2.0 is commit `c168622`, signed off: the eight-lane derivative, release 1.1 with `LANES` = 8
+(`lanes8/rtl.patch` on the patched copy), on its own outline of 266.17 x 205.74 um (54,761 um2, now a locked goal)
+with its own grid, clock tree and layout (`flow/lanes8.mk`), its own sign-off configuration
+(`signoff/tekapo_fme_lanes8.toml`) and hand-off views (`make lanes8-views`). On the layout that `make` builds, a whole
+run of the sign-off command under the release bars (run r19, commit `dbfa3ce`) printed `SIGNOFF PASS
+tekapo_fme_lanes8: 31 passed; not applicable: frozen, antenna, levels` (`runs/r19_lanes8_closure.rst`). Both release
+runs of `c168622` passed (Sign-off below). On one clean checkout of it, `make signoff-lanes8` (run r20) printed
+`SIGNOFF PASS tekapo_fme_lanes8: 31 passed; not applicable: frozen, antenna, levels` and passed the own checks,
+proofs, view sums and pin map (`runs/r20_lanes8_release.rst`). On another, `make signoff` (run r21) printed `SIGNOFF
+PASS tekapo_fme_eco1: 32 passed; not applicable: antenna, levels` under `--release` and `SIGNOFF PASS tekapo_fme: 30
+passed; not applicable: frozen, antenna, levels, faults`, with r13's and r14's figures, and passed the own checks of
+both layouts; every hand-off view of 1.0 and 1.1 rebuilt with r13's sums (`runs/r21_release.rst`).
 
 ## Sign-off
 
@@ -46,13 +48,14 @@ commit, each started first thing in a session:
 
 | Target | Configurations | Time and memory |
 |---|---|---|
-| `make signoff` | 1.0, and 1.1 under `--release`, side by side at two jobs each, then the own checks of both layouts | 2 h 59 min, 44.4 GB peak (r13, r14) |
+| `make signoff` | 1.0, and 1.1 under `--release`, side by side at two jobs each, then the own checks of both layouts | 2 h 5 min, 45.8 GB peak (r21); 2 h 59 min, 44.4 GB (r13, r14) |
 | `make signoff-lanes8` | the derivative alone under `--release` at four jobs, its hand-off views, the own checks of its layout, the equivalence of its final netlist, its mutant proofs, view sums and pin map | 3 h 9 min, 30.9 GB peak (r20); 2 h 52 min, 34.7 GB (r19) |
 
 The two together sign off a release that holds all three configurations; each prints `SIGNOFF PASS` for its own. They
-are split because of memory and time: the machine has 47 GB, and 1.0 and 1.1 side by side already peak at 44.4 GB, so
-the derivative's run (30.9 GB at its peak in r20, 34.7 GB in r19) cannot join them; one after the other they take
-6 h 8 min (r13 and r14, then r20), more than the six hours that a session may spend before it lands. Commits after a
+are split because of memory and time: the machine has 47 GB, and 1.0 and 1.1 side by side already peak at 44.4 to
+45.8 GB, so the derivative's run (30.9 GB at its peak in r20, 34.7 GB in r19) cannot join them; one after the other
+they take 5 h 14 min to 6 h 8 min (r21 or r13 and r14, then r20), close to or more than the six hours that a session
+may spend before it lands. Commits after a
 release commit hold only the records of its runs.
 
 ## Targets
@@ -111,7 +114,10 @@ valid held high in lanes 2 and 3 by a miter of each lane under the block's own s
 copy (`make mutant-proofs-miters`, sby on copies of 1.0's RTL). Four earlier attempts had missed them
 (`runs/r10_release.rst`). No item stays pending, and `signoff/pending` is removed.
 
-Open: nothing of 1.0 or 1.1 but the release run of 2.0's commit, which judges both again (`make signoff`).
+Closed by the release run of 2.0: `make signoff` on a clean checkout of `c168622` (r21) judged both again, under the
+release bars for 1.1, with the figures and view sums of r13 and r14.
+
+Open: nothing of 1.0 or 1.1.
 
 Weaknesses: the three flops that the ECO adds are on no scan chain, so scan does not test the core-reset synchronizer,
 `abandoned`, their paths into the handshake, or the ID select; the control port's review led to two reset rules for
@@ -167,11 +173,10 @@ and Liberty checked by `[[rebuilt]]`; the per-macro report over all 18 macro clo
 (`doc/macro_clock_lanes8.rst`); the pin map with its supply pins; the integration and release notes; the floorplan and
 routed pictures; the proofs of all five surviving mutants (`make mutant-proofs-lanes8`), each with a bad twin, in CI;
 its release run r20, `make signoff-lanes8` on a clean checkout of the release commit `c168622`, with every view's sum
-equal to r19's.
+equal to r19's; and release 2.0 itself, with `make signoff` on another clean checkout of `c168622` (r21), which judged
+1.0 and 1.1 again.
 
-Open for the derivative: nothing of its own; release 2.0 still waits for `make signoff` on a clean checkout of
-`c168622`, which judges 1.0 and 1.1. At that commit, in the working build folder, 1.0's final DEF rebuilt with r10's
-md5 sum and every hand-off view of 1.0 and 1.1 with r13's sums.
+Open for the derivative: nothing.
 
 Weaknesses of the derivative's checks: the `rtl` check rested 2,181 of 50,393 compare points on random cycles (r20);
 DRC ran on 114 of the die's 567 windows; LVS traces metal to the cells' pins and extracts no device; the mutant miters
