@@ -112,6 +112,39 @@ r13's figures. The ten worst setup paths at SS of the ECO's database (``make wor
 to the collocated buffer's beat registers, +24.5 ps to +25.8 ps, and +27.6 ps between registers. On 1.0's database
 the same ten input paths read +23.8 to +25.0 ps and the register paths the same as the ECO's.
 
+Hand-off views (``make view-manifest``, ``make eco-view-manifest``), as ``make signoff`` printed them:
+
+.. code-block:: text
+
+   1.0, build/views                      bytes  sha256
+   tekapo_fme.odb                    319285614  8e0534aac081b6ad25bc54a4f9c98418acbef017f4a6e9ebd63a59ce99a497d8
+   tekapo_fme.def                    148424487  a4bdd97c8d39e194d2f0834c677bb31a8aacae70ac30c6d152737be1370865ad
+   tekapo_fme.gds                    150600056  10576cbfd0dfe128f80d0774e4bb7d9628cc70812e1cad870d91e62b1e3d2707
+   tekapo_fme.v                       11431489  6b12a96259f6da12cd5b9ef7c56d3fc4ebbc6ea108ab6465440b6dc14c019664
+   tekapo_fme.lef                       123996  9e4043f5b5e354e2d8bda44cfab3d23f1ee4e2c77185161ceb4788b0f9f112c9
+   tekapo_fme_slow.lib                 1915411  4775b1a2b06d7129d7fe7db1e2cab6916ddd3386ec48a6d7d7bc3141be7652a5
+   tekapo_fme_fast.lib                 1955686  ff3c0d4dbcaf1e5953ceed7c4878da56518011ce28e5edc1fa65dc8c0bd6e3a2
+   tekapo_fme_slow.spef              143746654  97cae769c4f45e84d36cce598214d6ae1e0da063cd270315f0f1ceea7fbe9917
+   tekapo_fme_fast.spef              143746654  97cae769c4f45e84d36cce598214d6ae1e0da063cd270315f0f1ceea7fbe9917
+   tekapo_fme_func.sdc                  361637  4f9872bd94ca7f2f405f192f8760b421db7c4b31ce617d4b3448cf027f9ec549
+   tekapo_fme_shift.sdc                 361710  4c42854f0a7ec3b0511bba6bd1126cd9fef644e72fd974b06ab133e890ac70e5
+
+   1.1, build/eco/views                  bytes  sha256
+   tekapo_fme.odb                    319308705  b4d178476aadc18347efa5f7688936c21ff50ecc8833b93d4537f185898c09c6
+   tekapo_fme.def                    148441879  a38f4ab2f7924037a2bc8a247ae9cbd9bd633b7bb9444544a758f8b077d016a6
+   tekapo_fme.gds                    150624454  b8f257fea43e6f60cd700f65337c72630bd8dc867ceeb951fcae2136f852cdc3
+   tekapo_fme.v                       11432178  788e8df225728f39342255e0a62f1419a31128dbe0841df396cdc818cbfc4e48
+   tekapo_fme.lef                       123996  9e4043f5b5e354e2d8bda44cfab3d23f1ee4e2c77185161ceb4788b0f9f112c9
+   tekapo_fme_slow.lib                 1915659  c93cf345e1abd45a637c41344bacf77ed2c5efa5fb8aed26af1d9832fb2b78b2
+   tekapo_fme_fast.lib                 1955661  f8f1eb623c4e0d33bee018fec2a8f1eb49a5ca42d8f732762b175b041d9c78e5
+   tekapo_fme_slow.spef              143780165  84cdcfc5fb4c1c28d37a87f91acff99e363f3fe4ed3f63487c470642408cd5d0
+   tekapo_fme_fast.spef              143780165  84cdcfc5fb4c1c28d37a87f91acff99e363f3fe4ed3f63487c470642408cd5d0
+   tekapo_fme_func.sdc                  393839  3e5afc0cd22d36ac75b1494e5a21acb553ea62e37d4aa91936f5e95c79dd45ae
+   tekapo_fme_shift.sdc                 393912  3569989c7ed129b15dfdc7842b423fd5fc4ed7b5f74a3d655739892f0cfc21d0
+
+The derivative's views and their sums are in ``r20_lanes8_release.rst``; r20 built them on its own clean checkout
+of the same commit.
+
 Verdict of the release
 ----------------------
 
