@@ -209,8 +209,8 @@ It runs two sides at once, each with its own log in `build/ci`:
 
 A fresh clone of `ec1d534` passed CI in 15 min 31 s, one of `3d34aa6` in 22 min 7 s while a whole sign-off run
 loaded the machine, one of `00ad4b5` in 16 min 43 s beside the whole run r19, one of the release commit `c168622`
-in 19 min 49 s beside a rebuild of 1.0's and 1.1's views, and one of `796260d`, the record of r20, in 23 min 5 s
-alone. One of `be0ed40` stopped in the sign-off command's own mutants check, which could not start a
+in 19 min 49 s beside a rebuild of 1.0's and 1.1's views, one of `796260d`, the record of r20, in 23 min 5 s
+alone, and one of `3e42bba`, the record of r21, in 19 min 21 s alone. One of `be0ed40` stopped in the sign-off command's own mutants check, which could not start a
 bench script (`prlimit: ... Text file busy`), a race inside the command that the next run did not meet.
 
 | Target | Builds |
