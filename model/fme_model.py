@@ -203,7 +203,7 @@ class TekapoFme:
         self.records.append(pu)
         self.results.append(None)
         window = self.next_window(pu)
-        new_ctu = pu.ctu != self.previous_ctu
+        new_ctu = pu.ctu != self.previous_ctu or pu.pic == 1
         if new_ctu:
             self.ctu_number += 1
             self.previous_ctu = pu.ctu
@@ -240,7 +240,9 @@ class TekapoFme:
 
     def write_back(self, payload):
         writeback = WriteBack.unpack(payload)
-        if self.pending is not None and writeback.ctu == self.previous_ctu:
+        buffer = self.store.buffer_of(writeback.ctu)
+        waiting = self.pending is not None and writeback.ctu == self.previous_ctu
+        if waiting and (buffer is None or buffer.complete):
             # for the CTU whose switch is still waiting: written once the switch is done
             self.held.append(writeback)
         elif not self.store.write(writeback):

@@ -9,12 +9,14 @@ EMPTY = MotionWord()
 class CtuBuffer:
     def __init__(self):
         self.tag = None
+        self.number = -1
         self.words = {}
         self.complete = False
         self.copied = False
 
-    def recycle(self, tag):
+    def recycle(self, tag, number):
         self.tag = tag
+        self.number = number
         self.words = {}
         self.complete = False
         self.copied = False
@@ -26,10 +28,14 @@ class MotionStore:
         self.line = [{}, {}]
 
     def buffer_of(self, ctu):
-        for buffer in self.buffers:
-            if buffer.tag == ctu:
-                return buffer
-        return None
+        # In pictures of one CTU both buffers can hold the same position. The older one takes records until its
+        # ctu_last, then the newer one.
+        holding = sorted((buffer for buffer in self.buffers if buffer.tag == ctu), key=lambda buffer: buffer.number)
+        if not holding:
+            return None
+        if len(holding) > 1 and holding[0].complete:
+            return holding[1]
+        return holding[0]
 
     def write(self, writeback):
         buffer = self.buffer_of(writeback.ctu)
@@ -63,7 +69,7 @@ class MotionStore:
         recycled = self.buffers[number % 2]
         if recycled.tag is not None and not recycled.copied:
             self.copy_to_line(recycled)
-        recycled.recycle(ctu)
+        recycled.recycle(ctu, number)
         if ctu[0] == 0:
             other = self.buffers[1 - number % 2]
             if other.tag is not None and not other.copied:

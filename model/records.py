@@ -23,6 +23,7 @@ class PuRecord:
     mv_x: int
     mv_y: int
     tag: int
+    pic: int = 0
 
     @property
     def x(self):
@@ -41,7 +42,7 @@ class PuRecord:
             put(self.x8, 0, 9) | put(self.y8, 9, 9)
             | put(self.width // 8 - 1, 18, 3) | put(self.height // 8 - 1, 21, 3)
             | put(self.list_, 24, 1) | put(self.ref, 25, 2) | put(self.bank, 27, 1)
-            | put(self.mv_x, 28, 12) | put(self.mv_y, 40, 12) | put(self.tag, 52, 8)
+            | put(self.mv_x, 28, 12) | put(self.mv_y, 40, 12) | put(self.tag, 52, 8) | put(self.pic, 60, 1)
         )
 
     @classmethod
@@ -51,7 +52,7 @@ class PuRecord:
             width=8 * (field(value, 18, 3) + 1), height=8 * (field(value, 21, 3) + 1),
             list_=field(value, 24, 1), ref=field(value, 25, 2), bank=field(value, 27, 1),
             mv_x=to_signed(field(value, 28, 12), 12), mv_y=to_signed(field(value, 40, 12), 12),
-            tag=field(value, 52, 8),
+            tag=field(value, 52, 8), pic=field(value, 60, 1),
         )
 
 

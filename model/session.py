@@ -1,5 +1,5 @@
 import random
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 from arithmetic import Interpolator, clip
 from fme_model import (
@@ -23,6 +23,7 @@ CORE_RESET = 0x0A
 END_PHASE = 0x0B
 FIGURE = 0x0C
 TURNAROUND = 0x0D
+RECORD_WITH_WRITEBACK = 0x0E
 
 # figure item payload
 FIGURE_PU16 = 1
@@ -66,6 +67,7 @@ class Session:
         self.stalls = stalls
         self.phases = []
         self.expected_next = None
+        self.picture_start = False
         self.new_phase()
 
     @property
@@ -119,14 +121,23 @@ class Session:
 
     # links
 
-    def record(self, pu, writeback_next=False):
+    # the following write-back at the next edge (writeback_next) or at the record's own edge (writeback_same_edge)
+    def record(self, pu, writeback_next=False, writeback_same_edge=False):
+        if self.picture_start:
+            pu = replace(pu, pic=1)
+            self.picture_start = False
         self.phase.reference.extend(window_fill(self.current_frame.reference, pu))
-        kind = RECORD_BEFORE_WRITEBACK if writeback_next else RECORD
+        kind = RECORD
+        if writeback_next:
+            kind = RECORD_BEFORE_WRITEBACK
+        if writeback_same_edge:
+            kind = RECORD_WITH_WRITEBACK
         index = len(self.model.records)
         self.item(kind, pu.pack(), f"pu {index} {pu.width}x{pu.height} at {pu.x},{pu.y} list {pu.list_} "
-                                   f"ref {pu.ref} bank {pu.bank} mv {pu.mv_x},{pu.mv_y}")
+                                   f"ref {pu.ref} bank {pu.bank} mv {pu.mv_x},{pu.mv_y}"
+                                   f"{', picture start' if pu.pic else ''}")
         self.model.record(pu.pack())
-        if writeback_next:
+        if writeback_next or writeback_same_edge:
             self.expected_next = (WRITEBACK,)
         return index
 
@@ -152,6 +163,7 @@ class Session:
 
     def start_picture(self, frame):
         self.current_frame = frame
+        self.picture_start = True
         for ctu in frame.ctus:
             self.phase.source.extend(source_fill(frame.source, ctu))
             self.phase.collocated.extend(collocated_fill(frame.collocated, ctu))
@@ -268,7 +280,7 @@ class Coder:
             self.session.wait(len(self.model.records))
             self.flush()
         index = self.session.record(record, writeback_next)
-        self.started.setdefault((id(frame), planned.ctu), index)
+        self.started.setdefault((frame, planned.ctu), index)
         if settle and self.policy == "late" and not writeback_next:
             self.flush()
         self.queue.append(Entry(planned, frame, index))
@@ -291,7 +303,7 @@ class Coder:
 
     def ready(self, entry):
         # a CTU's write-backs wait until one of its PUs has sent its result, so its CTU switch is over
-        first = self.started.get((id(entry.frame), entry.planned.ctu))
+        first = self.started.get((entry.frame, entry.planned.ctu))
         if first is None or (first >= len(self.model.records) - 1 and first >= self.model.waited):
             return False
         return entry.index is None or self.model.results[entry.index] is not None

@@ -400,6 +400,87 @@ def rate(lanes):
     return session
 
 
+# Pictures of one CTU in a row, one 16 x 16 PU each with its own source and collocated motion. Every CTU is a row
+# start, so each switch also waits for the previous picture's ctu_last, which comes after the new picture's record.
+def pictures(lanes):
+    session = Session("pictures", 1111, lanes)
+    opening_checks(session)
+    session.write_bank(0, bank_registers(64, lambda_=124, qp=30))
+    coder = Coder(session, "late")
+    for _ in range(5):
+        frame = Frame(64, 64, session.rng)
+        session.start_picture(frame)
+        coder.code_ctu(frame, [PlannedPu(0, 0, 16, 16)], 0)
+    coder.finish()
+    closing_checks(session)
+    session.end_phase()
+    if session.model.stats["write-back dropped"] or session.model.sticky:
+        raise RuntimeError("the pictures test must drop no write-back")
+    return session
+
+
+# Pictures of one CTU, each with a 16 x 16 PU and a ctu_last record without inter motion as its only write-back.
+# Picture 2's is transferred at the edge that takes its record and picture 3's at the next edge, while both buffers
+# hold complete CTUs at the same position, so each must wait for its own picture's buffer, which the next picture's
+# switch waits for.
+def pictures_writeback_edge(lanes):
+    session = Session("pictures_writeback_edge", 1414, lanes)
+    opening_checks(session)
+    session.write_bank(0, bank_registers(64, lambda_=96, qp=27))
+    coder = Coder(session, "late")
+    edges = {2: "same", 3: "next"}
+    for number in range(5):
+        frame = Frame(64, 64, session.rng)
+        session.start_picture(frame)
+        record = coder.make_record(PlannedPu(0, 0, 16, 16), frame, 0)
+        marker = WriteBack(x8=0, y8=0, width=8, height=8, list_=1, ref=0, inter=0, mv_x=0, mv_y=0, ctu_last=1)
+        edge = edges.get(number)
+        session.record(record, writeback_next=edge == "next", writeback_same_edge=edge == "same")
+        if edge is None:
+            session.wait_all()
+        session.write_back(marker)
+    closing_checks(session)
+    session.end_phase()
+    if session.model.sticky:
+        raise RuntimeError("the pictures_writeback_edge test must leave STATUS clear")
+    return session
+
+
+# One row of four CTUs, an 8 x 8 PU at each CTU's corner and a ctu_last record without inter motion as each CTU's only
+# write-back. CTU 1's is transferred at the edge that takes CTU 1's record, or at the next edge, and must be held until
+# the switch is done, since the switch of CTU 3 waits for it.
+def writeback_edge_case(name, seed, lanes, same_edge):
+    session = Session(name, seed, lanes)
+    opening_checks(session)
+    frame = Frame(256, 64, session.rng)
+    session.write_bank(0, bank_registers(256, lambda_=133, qp=31))
+    session.start_picture(frame)
+    coder = Coder(session, "late")
+    for ctu in frame.ctus:
+        record = coder.make_record(PlannedPu(64 * ctu[0], 0, 8, 8), frame, 0)
+        marker = WriteBack(x8=8 * ctu[0], y8=0, width=8, height=8, list_=1, ref=0, inter=0, mv_x=0, mv_y=0,
+                           ctu_last=1)
+        if ctu == (1, 0):
+            session.record(record, writeback_next=not same_edge, writeback_same_edge=same_edge)
+        else:
+            session.record(record)
+            session.wait_all()
+        session.write_back(marker)
+    closing_checks(session)
+    session.end_phase()
+    if session.model.sticky:
+        raise RuntimeError(f"the {name} test must leave STATUS clear")
+    return session
+
+
+def writeback_edge(lanes):
+    return writeback_edge_case("writeback_edge", 1212, lanes, same_edge=True)
+
+
+def writeback_edge_after(lanes):
+    return writeback_edge_case("writeback_edge_after", 1313, lanes, same_edge=False)
+
+
 TESTS = {
     "workload": workload,
     "sizes": sizes,
@@ -411,4 +492,8 @@ TESTS = {
     "writeback": writeback,
     "empty_ctu": empty_ctu,
     "rate": rate,
+    "pictures": pictures,
+    "pictures_writeback_edge": pictures_writeback_edge,
+    "writeback_edge": writeback_edge,
+    "writeback_edge_after": writeback_edge_after,
 }

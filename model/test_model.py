@@ -11,10 +11,10 @@ from arithmetic import (  # noqa: E402
     exp_golomb_length, satd, scale_component, scale_vector, split_offset,
 )
 from fme_model import Bank, TekapoFme, refine  # noqa: E402
-from fills import decode_window, encode_window  # noqa: E402
-from motion import EMPTY, Collocated, NeighborView, predictor_list  # noqa: E402
+from fills import decode_window, encode_source, encode_window  # noqa: E402
+from motion import EMPTY, Collocated, MotionStore, NeighborView, predictor_list  # noqa: E402
 from records import MotionWord, PuRecord, Result, WriteBack  # noqa: E402
-from session import Frame, bank_registers  # noqa: E402
+from session import RECORD, RECORD_WITH_WRITEBACK, WRITEBACK, Frame, Session, bank_registers  # noqa: E402
 
 
 def ramp_window(width, height, step_x, step_y, base=16):
@@ -239,6 +239,12 @@ class Layouts(unittest.TestCase):
         self.assertEqual(record.pack(), expected)
         self.assertEqual(PuRecord.unpack(expected), record)
 
+    def test_picture_start(self):
+        record = PuRecord(0, 0, 16, 16, 0, 0, 0, 0, 0, 0, pic=1)
+        self.assertEqual(record.pack(), 1 << 18 | 1 << 21 | 1 << 60)
+        self.assertEqual(PuRecord.unpack(record.pack()), record)
+        self.assertEqual(PuRecord.unpack(1 << 60 | 1 << 61).pic, 1)
+
     def test_write_back(self):
         writeback = WriteBack(9, 17, 64, 8, 1, 3, 1, -8192, 8191, 1)
         expected = 9 | 17 << 9 | 7 << 18 | 1 << 24 | 3 << 25 | 1 << 27 | 0x2000 << 28 | 0x1FFF << 42 | 1 << 56
@@ -310,6 +316,112 @@ class Banks(unittest.TestCase):
         model = TekapoFme()
         model.write_back(WriteBack(0, 0, 8, 8, 0, 0, 1, 4, 4, 1).pack())
         self.assertEqual(model.control_read(0x01), 4)
+
+
+def ctu_last(ctu_x, ctu_y=0):
+    return WriteBack(8 * ctu_x, 8 * ctu_y, 8, 8, 1, 0, 0, 0, 0, 1).pack()
+
+
+class OneCtuPictures(unittest.TestCase):
+    # Flat sources of value 1, 2, 3, ... against an all-zero window and lambda 0: a 16 x 16 PU costs 128 times the
+    # value of the source block that it is scored against.
+    def model_of(self, ctus, width=64):
+        model = TekapoFme()
+        source = []
+        for number in range(ctus):
+            source.extend(encode_source([[number + 1] * 64 for _ in range(64)]))
+        window = [[0] * 24 for _ in range(24)]
+        model.reset(source, encode_window(window, 16, 16) * ctus, [0] * 16 * ctus)
+        model.control_write(0x42, width)
+        return model
+
+    def record(self, model, ctu_x=0, pic=1):
+        return model.record(PuRecord(8 * ctu_x, 0, 16, 16, 0, 0, 0, 0, 0, 0, pic=pic).pack())
+
+    def test_picture_start_counts_a_ctu(self):
+        model = self.model_of(3)
+        for _ in range(3):
+            index = self.record(model)
+            model.write_back(ctu_last(0))
+            model.wait_results(index + 1)
+        self.assertEqual([result.cost for result in model.results], [128, 256, 384])
+        self.assertEqual(model.ctu_number, 2)
+        self.assertEqual(model.control_read(0x01), 0)
+
+    def test_without_picture_start_one_ctu(self):
+        model = self.model_of(2)
+        self.record(model)
+        model.write_back(ctu_last(0))
+        self.record(model, pic=0)
+        self.assertEqual([result.cost for result in model.results], [128, 128])
+        self.assertEqual(model.ctu_number, 0)
+
+    def test_late_write_back_goes_to_the_older_ctu(self):
+        # each switch is at a row start and waits for the previous picture's ctu_last, sent after the new record
+        model = self.model_of(3)
+        self.record(model)
+        self.record(model)
+        self.assertIsNone(model.results[1])
+        model.write_back(ctu_last(0))
+        self.assertEqual(model.results[1].cost, 256)
+        self.record(model)
+        self.assertIsNone(model.results[2])
+        model.write_back(ctu_last(0))
+        self.assertEqual(model.results[2].cost, 384)
+        self.assertEqual(model.control_read(0x01), 0x110)
+        model.write_back(ctu_last(0))
+        model.wait_results(3)
+        self.assertEqual(model.control_read(0x01), 0)
+        self.assertTrue(all(buffer.complete for buffer in model.store.buffers))
+
+    def test_record_for_waiting_ctu_is_held(self):
+        # pictures two CTUs wide: CTU 2 at (0, 0) waits for CTU 1; its own record finds CTU 0 there, complete
+        model = self.model_of(3, width=128)
+        self.record(model, 0)
+        model.write_back(ctu_last(0))
+        self.record(model, 1, pic=0)
+        self.record(model, 0)
+        self.assertIsNotNone(model.pending)
+        own = WriteBack(0, 0, 8, 8, 0, 1, 1, 12, -4, 0)
+        model.write_back(own.pack())
+        self.assertEqual(model.held, [own])
+        model.write_back(ctu_last(1))
+        self.assertIsNone(model.pending)
+        self.assertEqual(model.held, [])
+        buffer = model.store.buffer_of((0, 0))
+        self.assertEqual(buffer.number, 2)
+        self.assertEqual(buffer.words[(0, 0)], own.word)
+        self.assertEqual(model.sticky, 0)
+
+
+class BufferAge(unittest.TestCase):
+    def test_older_until_its_ctu_last(self):
+        store = MotionStore()
+        store.buffers[1].recycle((0, 0), 4)
+        store.buffers[0].recycle((0, 0), 5)
+        self.assertIs(store.buffer_of((0, 0)), store.buffers[1])
+        store.buffers[1].complete = True
+        self.assertIs(store.buffer_of((0, 0)), store.buffers[0])
+        self.assertIsNone(store.buffer_of((1, 0)))
+
+
+class PictureRecords(unittest.TestCase):
+    def test_first_record_of_each_picture(self):
+        session = Session("records", 1, 4)
+        for picture in range(2):
+            session.start_picture(Frame(64, 64, session.rng))
+            session.record(PuRecord(0, 0, 8, 8, 0, 0, 0, 0, 0, 0))
+            if picture == 0:
+                session.record(PuRecord(1, 0, 8, 8, 0, 0, 0, 0, 0, 0))
+                session.write_back(WriteBack(0, 0, 8, 8, 0, 0, 0, 0, 0, 1))
+        session.record(PuRecord(0, 1, 8, 8, 0, 0, 0, 0, 0, 0), writeback_same_edge=True)
+        with self.assertRaises(RuntimeError):
+            session.record(PuRecord(1, 1, 8, 8, 0, 0, 0, 0, 0, 0))
+        session.write_back(WriteBack(0, 1, 8, 8, 0, 0, 0, 0, 0, 0))
+        items = session.phase.items
+        records = [(kind, PuRecord.unpack(payload).pic) for kind, payload, _ in items if kind != WRITEBACK]
+        self.assertEqual(records, [(RECORD, 1), (RECORD, 0), (RECORD, 1), (RECORD_WITH_WRITEBACK, 0)])
+        self.assertEqual(items[-1][0], WRITEBACK)
 
 
 if __name__ == "__main__":
