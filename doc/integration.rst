@@ -355,12 +355,14 @@ report (``build/reports/scan_chains.txt``) and is fixed by the final netlist.
 Partners
 --------
 
-- The search engine sends PU records in CTU raster order, with at least one record for each CTU.
+- The search engine sends PU records in CTU raster order, with at least one record for each CTU, and sets ``pic`` on
+  the first record of each picture.
 - The fetch engine sends one window for each record in record order, and one source CTU and one collocated block for
   each CTU, both in CTU order. Collocated entries outside the picture have ``inter`` = 0.
 - Mode decision must derive the predictor list again from final motion before coding, because the result's predictor
   is an estimate. It sends write-backs in coding order and one ``ctu_last`` record for every CTU, intra and partial
-  CTUs included, before any write-back of a later CTU.
+  CTUs included, before any write-back of a later CTU, and none of a CTU before its first PU record (interface,
+  Motion write-back).
 - Software writes the bank that the next records name, never the bank in use, and writes both banks again after a core
   reset.
 

@@ -78,12 +78,14 @@ Bits     Field       Meaning
 39:28    ``mv_x``    integer motion vector, horizontal, samples, signed, -2047 to 2047
 51:40    ``mv_y``    integer motion vector, vertical, samples, signed, -2047 to 2047
 59:52    ``tag``     returned unchanged in the result
-63:60    reserved    0
+60       ``pic``     1 on the first record of a picture, 0 on every other record
+63:61    reserved    0
 =======  ==========  ============================================================
 
 ``pu_ready`` is 1 only when no PU is in flight, so a record is taken only when the block can begin it. The PU stays in
-flight until its result has been transferred. Processing starts once the reference window, the source CTU and the
-collocated motion that the PU needs are present and the CTU switch described in the plan has finished.
+flight until its result has been transferred. Processing starts at most two cycles after the record's transfer and the
+last fill beat that it waits for (the reference window, the source CTU and the collocated motion that the PU needs),
+once the CTU switch described in the plan is done.
 
 Source CTU fill
 ~~~~~~~~~~~~~~~
@@ -113,7 +115,8 @@ The collocated picture's motion at 16 x 16 granularity, for each CTU in the same
 Each beat carries two motion words: bits 63:0 hold word 2k and bits 127:64 word 2k + 1 of the CTU, where word
 16 list + 4 by + bx belongs to the 16 x 16 block (bx, by) of the CTU and the given list. A block outside the picture, an
 intra block and a list that the block does not use have ``inter`` = 0. The block holds two CTUs: the one being processed and
-the next. ``col_ready`` is 0 while both are full.
+the next. ``col_ready`` is 0 while both are full. The fetch engine sends the block of the next CTU without waiting for
+that CTU's records, because a PU whose C0 lies in the next CTU waits for it.
 
 Motion word
 ~~~~~~~~~~~
@@ -179,10 +182,16 @@ Bits     Field           Meaning
 
 A CTU of an all-intra or partial region still needs one record with ``ctu_last`` = 1, for example an 8 x 8 record with
 ``inter`` = 0. Mode decision sends a CTU's records in order and ends with its ``ctu_last`` record before it sends any
-record of a later CTU. A record is taken into the current-CTU buffer that holds its CTU. A record for the CTU of the
-last PU record taken, while that CTU's switch still waits, is held and written once the switch is done. Any other record
-is dropped and sets a status bit.
-``motion_ready`` is 0 while a record is being written into the motion store, one 8 x 8 block a cycle.
+record of a later CTU. A record is taken into the current-CTU buffer that holds its CTU; where both buffers hold CTUs at
+its position, as in pictures of one CTU, into the older one until its ``ctu_last``. A record for the CTU of the last PU
+record taken, including one transferred at the same edge as that CTU's first PU record, is held while that CTU's switch
+still waits, also where a buffer holds an earlier CTU at the same position whose ``ctu_last`` has been taken, and is
+written once the switch is done. Any other record is dropped and sets a status bit. Mode decision sends no write-back
+of a CTU before the edge at which that CTU's first PU record is transferred, which a result of the CTU shows. A
+``ctu_last`` record dropped otherwise leaves the switch two CTUs later waiting until a core reset.
+``motion_ready`` is 0 after a transfer for one cycle more than the record's 8 x 8 blocks, and longer while predictor
+reads or line copies use its buffer or the record waits for a switch; a record that no buffer takes also waits for up
+to two cycles after a PU record's transfer, until the block knows whether that record starts a CTU.
 
 Write-back against a record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,7 +201,8 @@ that are still being written. A write-back transferred in the same cycle as the 
 the current-CTU buffers. Neighbors in the row above are read from the above-row line as it stands after the CTU switch,
 and a switch at a row start waits for the ``ctu_last`` of the two CTUs before it. In a picture one to three CTUs wide, a
 write-back of CTU n - 1 or n - 2 taken after the first record of CTU n can therefore reach that record's list through the
-line.
+line. An entry written again in the same cycle as a record or later is either unavailable to that record or holds the
+earlier motion.
 
 Control port
 ------------
@@ -201,7 +211,8 @@ The control port is a four-phase request/acknowledge port on ``clk_ctl``. The ho
 ``ctl_wdata`` and raises ``ctl_req``. It holds them until ``ctl_ack`` is 1. The block then has completed the access, and for a
 read ``ctl_rdata`` holds the data; ``ctl_rdata`` is defined only while ``ctl_ack`` is 1. The host lowers ``ctl_req``, and the
 block lowers ``ctl_ack``. A new request may be raised once ``ctl_ack`` is 0. The block takes a new request only after its
-previous access has completed on the core side, so a request made right after ``ctl_ack`` falls may wait a few cycles.
+previous access has completed on the core side, so a request made right after ``ctl_ack`` falls is forwarded at most
+three core cycles and three control cycles after the previous ``ctl_ack`` rose.
 
 The port is correct for ``clk_core`` at any frequency from 50 MHz to 1.188 GHz and ``clk_ctl`` at any frequency from
 25 MHz to 250 MHz, in any ratio and phase. An access takes two to three control cycles to reach the core, three to four
@@ -213,7 +224,8 @@ Registers
 ---------
 
 All registers are 32 bits and live on ``clk_core``. Unused bits read 0. An access to an unlisted address is acknowledged,
-a write there is ignored and a read returns 0.
+a write there is ignored and a read returns 0. A write to an unlisted offset of a bank is ignored, also while the bank is
+in use, and sets no sticky bit.
 
 ======  ====================  ======  ============================================================
 Addr    Name                  Access  Content
@@ -265,8 +277,9 @@ Configuration banks
 ~~~~~~~~~~~~~~~~~~~
 
 Each PU record names a bank, and every unit uses that bank's values from the record's transfer to its result's transfer.
-A bank is in use during that time. A write to a bank in use is dropped and sets its sticky bit in ``STATUS``. A read of
-a bank in use returns its value. Software changes the slice or picture by writing the bank that the next records will
+A bank is in use during that time. A write to a bank in use is dropped and sets its sticky bit in ``STATUS``. A write
+made at the edge of the result's transfer or at the edge after it is dropped. A read of a bank in use returns its
+value. Software changes the slice or picture by writing the bank that the next records will
 use, while the other is in use. The order of a write to a bank not in use and the transfer of a record that names it is
 decided at the core edge at which the write is made: a record transferred at an earlier edge makes the bank busy and the
 write is dropped, and a record transferred at the same edge or later sees the written value.
@@ -294,7 +307,8 @@ ends is carried out after it and acknowledged.
 Both resets are asynchronous on assertion and synchronized on release. Each reaches its logic two to three cycles of its
 clock after the pin is released. ``rst_core_n`` is held asserted for at least four ``clk_ctl`` cycles with ``clk_ctl``
 running, since the front end must see the core's reset before the core leaves it. At power-up both pins are held
-asserted together, with both clocks running, for at least four cycles of the slower clock.
+asserted together, with both clocks running, for at least four cycles of the slower clock. The two resets may overlap
+in any order, and each then has its own effect.
 
 Scan
 ----

@@ -169,7 +169,9 @@ Temporal candidate, only when fewer than two distinct spatial candidates exist: 
 ((x + w) >> 4 << 4, (y + h) >> 4 << 4) when (y + h) >> 6 equals y >> 6 and x + w is below ``PICTURE_WIDTH``, else at
 C1 ((x + w / 2) >> 4 << 4, (y + h / 2) >> 4 << 4). C0 is used when its block has ``inter`` in either list, else C1 when
 its block has. The collocated entry is that of list X if it has ``inter``, else that of list 1 - X. It is scaled with tb
-and td = the bank's ``COL_DISTANCE`` of that entry's list and reference.
+and td = the bank's ``COL_DISTANCE`` of that entry's list and reference. Unlike ITU-T H.265, C0 is not tested against
+the picture height, which the block does not have, so where the height is not a multiple of 16 a PU on the bottom edge
+can take C0 where the standard takes C1.
 
 The list is the left candidate, the above candidate, the temporal candidate, in this order and where they exist, then
 zero vectors, cut to two entries.
@@ -209,10 +211,11 @@ macro's channel, so a read issued in cycle t is available in a register in cycle
 Buffer use
 ~~~~~~~~~~
 
-The sequencer counts PUs and CTUs from reset. PU number k uses window buffer k mod 2. CTU number n, counted at each record
-whose CTU differs from the previous record's, uses source slot n mod 2, collocated slot n mod 2 and current-CTU buffer
-n mod 2. Fills count the same way, so the fetch engine's order decides the slot. A window buffer is released when its
-PU's last reference read has been made. Source and collocated slots of CTU n - 1 are released when CTU n starts.
+The sequencer counts PUs and CTUs from reset. PU number k uses window buffer k mod 2. CTU number n, counted at the first
+record after reset, at each record whose CTU differs from the previous record's and at each record with ``pic`` = 1,
+uses source slot n mod 2, collocated slot n mod 2 and current-CTU buffer n mod 2. Fills count the same way, so the fetch engine's order decides the slot. A window buffer is released when its
+PU's last reference read has been made. Source and collocated slots of CTU n - 1 are released when the record of CTU n
+is taken.
 
 CTU switch
 ~~~~~~~~~~
@@ -244,8 +247,10 @@ too.
 Write-back intake
 ~~~~~~~~~~~~~~~~~
 
-A write-back record is taken when the intake is idle. It is written into the current-CTU buffer of its CTU, one 8 x 8
-block a cycle, and the valid bits of all its blocks are set in the cycle after it is taken. Until the last block is
+A write-back record is taken when the intake is idle. A record that no buffer still waits for (none that holds its
+position lacks its ``ctu_last``) waits in the cycle in which a PU record is taken, in that of the switch strobe, and
+while a switch waits if the switch is for its CTU or a buffer holds its position. It is written into the current-CTU
+buffer of its CTU, one 8 x 8 block a cycle, and the valid bits of all its blocks are set in the cycle after it is taken. Until the last block is
 written, a predictor read of one of its blocks returns the record's motion. A record with ``ctu_last`` marks its CTU
 complete. Predictor reads and line copies have priority over intake writes on the same macro.
 
@@ -290,8 +295,12 @@ The predictor list is due within 20 cycles of the start and the half-stage rates
 half-stage accumulation at about cycle 33. If a PU's rates would still be late, the sequencer delays that PU's half stage
 rather than lengthen its turnaround.
 
-8 x 8 timeline: start to first read 2, warm-up 5, streaming 16, pipeline 10, turnaround 8, quarter stage 31, final 4,
-in all about 76 cycles.
+8 x 8 timeline of the RTL with eight lanes, in cycles from the start of processing, for a PU whose inputs are all
+present: 22 half-stage reads from cycle 0, the last held to cycle 30 until the half-stage rates are ready; the last
+half-stage accumulation at cycle 41; a turnaround of 5, so the first quarter-stage read at cycle 46; 22 quarter-stage
+reads to cycle 67, accumulated by cycle 78; the final SATD, cost, compare and result register, with ``result_valid``
+at cycle 84. The PU takes 84 cycles from the start and 86 from the record's transfer, two cycles before the start;
+with four lanes, 111 and 113 (run r22, the bench's sizes run).
 
 With ``LANES`` = 4 each stage runs two rounds. The second round runs its strips from right to left, and its first strip
 is gathered during the first round's last strip, so there is no warm-up between rounds. A 16 x 16 PU then takes at most
