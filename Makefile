@@ -82,16 +82,22 @@ global-route: $(LAYOUT)/12_global_route.odb
 route: $(LAYOUT)/final.def
 eco: $(LAYOUT)/15_eco.odb
 
-# Release 1.1's functional ECO (eco.mk): a metal-only stage on the 1.0 final database ECO_START, in a build folder of
-# its own, once the start DEF's md5 sum has been checked against the release record.
+# A functional ECO in metal only: a stage on the final database ECO_START of the layout that it patches, in a build
+# folder of its own, once the start DEF's md5 sum has been checked against the record. Release 1.1's ECO (eco.mk) is
+# the default; the CTU bookkeeping repairs of 1.1 (eco2.mk) and of the eight-lane derivative (lanes8_eco1.mk) set
+# their own names, scripts and sums.
 ifdef ECO_START
-$(eval $(call stage,16_eco1,eco1,$(ECO_START).odb,ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATIONS FILL_CELLS TAP_CELL RCX_RULES FLOW_THREADS,constraints/func.sdc))
-$(LAYOUT)/16_eco1.odb: | $(STAMPS)/eco1_start_checked
-$(STAMPS)/eco1_start_checked: $(ECO_START).def eco/start.md5
+ECO_NAME ?= eco1
+ECO_STAGE ?= 16_eco1
+ECO_START_MD5 ?= eco/start.md5
+ECO_EXTRA ?=
+$(eval $(call stage,$(ECO_STAGE),$(ECO_NAME),$(ECO_START).odb,ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_END_ITERATIONS FILL_CELLS TAP_CELL RCX_RULES FLOW_THREADS,constraints/func.sdc $(ECO_EXTRA)))
+$(LAYOUT)/$(ECO_STAGE).odb: | $(STAMPS)/$(ECO_NAME)_start_checked
+$(STAMPS)/$(ECO_NAME)_start_checked: $(ECO_START).def $(ECO_START_MD5)
 	@mkdir -p $(@D)
-	@echo "$$(cat eco/start.md5)  $(ECO_START).def" | md5sum --check --quiet \
-	  || { echo "eco1: $(ECO_START).def is not the 1.0 final DEF of the release record"; exit 1; }
-	@echo "eco1: $(ECO_START).def has the 1.0 md5 sum $$(cat eco/start.md5)"
+	@echo "$$(cat $(ECO_START_MD5))  $(ECO_START).def" | md5sum --check --quiet \
+	  || { echo "$(ECO_NAME): $(ECO_START).def is not the final DEF whose md5 sum $(ECO_START_MD5) records"; exit 1; }
+	@echo "$(ECO_NAME): $(ECO_START).def has the md5 sum $$(cat $(ECO_START_MD5))"
 	touch $@
 endif
 
@@ -237,7 +243,9 @@ include ir.mk
 include proofs.mk
 include handoff.mk
 include eco.mk
+include eco2.mk
 include lanes8.mk
+include lanes8_eco1.mk
 include checks.mk
 include docs.mk
 

@@ -3,7 +3,8 @@
 SIGNOFF_CONFIG ?= signoff/tekapo_fme.toml
 ECO_SIGNOFF_CONFIG := signoff/tekapo_fme_eco1.toml
 
-.PHONY: ci ci-released ci-lanes8 ci-model ci-front ci-front-eco ci-eco ci-front-lanes8
+.PHONY: ci ci-released ci-lanes8 ci-model ci-front ci-front-eco ci-eco ci-front-lanes8 ci-front-eco2 ci-eco2 \
+  ci-front-lanes8-eco1 ci-lanes8-eco1
 
 # The released configurations and the eight-lane derivative run side by side, each log kept whole and printed when
 # its side ends; the target fails if either side does.
@@ -19,7 +20,7 @@ ci:
 	done; exit $$status
 
 ci-released: ci-model check-docs check-docs-bad ci-front ci-flow equivalence scan-shift reset-sim reset-sim-bad scan-shift-bad mutant-proofs \
-  mutant-proofs-bad mutant-proofs-miters mutant-proofs-miters-bad ci-front-eco ci-eco
+  mutant-proofs-bad mutant-proofs-miters mutant-proofs-miters-bad ci-front-eco ci-eco ci-front-eco2 ci-eco2
 
 # reference model self-checks, and the committed vectors of both lane counts against a fresh generation
 ci-model:
@@ -53,6 +54,29 @@ ci-lanes8: ci-front-lanes8 lanes8-place
 	$(LANES8_MAKE) ci-flow
 	$(LANES8_MAKE) equivalence
 	$(MAKE) mutant-proofs-lanes8 mutant-proofs-lanes8-bad
+	$(MAKE) ci-front-lanes8-eco1 ci-lanes8-eco1
+
+# the CTU bookkeeping repairs of 1.1 and of the derivative: front checks on each patched copy, with the planted 1.1
+# bookkeeping that the repair's bench runs must catch; each ECO on its start database, its floorplan and spare check,
+# the check that only the touched nets were rerouted, each with its bad case, and the [frozen] comparison
+ci-front-eco2: eco2-sources
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/front_eco2
+
+ci-eco2: eco2-layout
+	$(ECO2_MAKE) check-floorplan-eco ECO_SPARES_USED="$(ECO_SPARES) $(ECO2_SPARES)"
+	$(ECO2_MAKE) check-floorplan-eco-bad ECO_SPARES_USED="$(ECO_SPARES) $(ECO2_SPARES)" ECO_SPARE_LEFT_OUT=spare_5_10_flop
+	$(MAKE) eco2-route-diff eco2-route-diff-bad
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only frozen --out $(BUILD)/signoff/frozen_eco2
+
+ci-front-lanes8-eco1: lanes8-eco1-sources
+	signoff run $(LANES8_ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults \
+	  --out $(BUILD)/signoff/front_lanes8_eco1
+
+ci-lanes8-eco1: lanes8-eco1-layout
+	$(LANES8_ECO1_MAKE) check-floorplan-eco ECO_SPARES_USED="$(LANES8_ECO1_SPARES)"
+	$(LANES8_ECO1_MAKE) check-floorplan-eco-bad ECO_SPARES_USED="$(LANES8_ECO1_SPARES)" ECO_SPARE_LEFT_OUT=spare_4_14_flop
+	$(MAKE) lanes8-eco1-route-diff lanes8-eco1-route-diff-bad
+	signoff run $(LANES8_ECO1_SIGNOFF_CONFIG) --only frozen --out $(BUILD)/signoff/frozen_lanes8_eco1
 
 # the whole sign-off from a clean checkout: layout to GDS, hand-off views, the sign-off command and the own checks
 .PHONY: signoff own-checks

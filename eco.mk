@@ -6,18 +6,21 @@ ECO_SPARES := spare_0_12_flop spare_1_12_flop spare_1_12_inverter_0 spare_1_12_m
   spare_1_13_inverter_0 spare_1_13_mux spare_1_13_nand spare_3_12_nor spare_3_13_inverter_0 spare_3_13_nand spare_3_13_nor
 
 ifdef ECO_START
-# run inside the ECO's build (ECO_MAKE): the floorplan and spare check on its final database, with the used spares
-# counted as used; the bad case leaves one used gate off the list and must fail
+# run inside an ECO's build (ECO_MAKE, ECO2_MAKE, LANES8_ECO1_MAKE): the floorplan and spare check on its final
+# database, with the spares that the ECOs used (ECO_SPARES_USED) counted as used; the bad case leaves one used gate
+# (ECO_SPARE_LEFT_OUT) off the list and must fail
+ECO_SPARES_USED ?= $(ECO_SPARES)
+ECO_SPARE_LEFT_OUT ?= spare_3_12_nor
 .PHONY: check-floorplan-eco check-floorplan-eco-bad
 check-floorplan-eco: $(LAYOUT)/final.odb
 	@mkdir -p $(REPORTS)
-	CHECK_STAGE=eco SPARES_USED="$(ECO_SPARES)" FLOW_INPUT=$(LAYOUT)/final.odb FLOW_DEF=$(LAYOUT)/final.def \
+	CHECK_STAGE=eco SPARES_USED="$(ECO_SPARES_USED)" FLOW_INPUT=$(LAYOUT)/final.odb FLOW_DEF=$(LAYOUT)/final.def \
 	$(call layout,scripts/check_floorplan.tcl,$(REPORTS)/check_eco.log) || { grep -E '^(ok|FAIL|Error)' $(REPORTS)/check_eco.log; exit 1; }
 	@grep -h -E '^(ok|FAIL)' $(REPORTS)/check_eco.log
 
 check-floorplan-eco-bad: $(LAYOUT)/final.odb
 	@mkdir -p $(REPORTS)
-	@if CHECK_STAGE=eco SPARES_USED="$(filter-out spare_3_12_nor,$(ECO_SPARES))" FLOW_INPUT=$(LAYOUT)/final.odb FLOW_DEF=$(LAYOUT)/final.def \
+	@if CHECK_STAGE=eco SPARES_USED="$(filter-out $(ECO_SPARE_LEFT_OUT),$(ECO_SPARES_USED))" FLOW_INPUT=$(LAYOUT)/final.odb FLOW_DEF=$(LAYOUT)/final.def \
 	  $(call layout,scripts/check_floorplan.tcl,$(REPORTS)/check_eco_bad.log); then \
 	  echo "check-floorplan-eco-bad: the check passed a used spare left off the list"; exit 1; \
 	fi
