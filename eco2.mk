@@ -118,3 +118,17 @@ signoff-eco2: eco2-views
 	$(MAKE) --no-print-directory own-checks-eco2
 	$(MAKE) --no-print-directory eco2-view-manifest
 endif
+
+ifndef ECO_START
+# picture of the repair around the spare gates that it used near the sequencer and the motion store, with the
+# rerouted nets' wiring by layer (the two buffers of the picture-start bit lie further west)
+ECO2_PICTURE_WINDOW := 175 70 215 120
+.PHONY: eco2-picture
+eco2-picture: doc/images/eco2.png
+doc/images/eco2.png: eco2-layout scripts/eco_picture.py scripts/picture_layout.py
+	@mkdir -p $(@D)
+	$(call stream,scripts/eco_picture.py,-rd def_file=$(ECO2_BUILD)/layout/final.def -rd "lefs=$(STREAM_LEFS)" \
+	  -rd nets=$(ECO2_BUILD)/layout/17_eco2.log -rd "spares=$(ECO2_SPARES)" -rd "window=$(ECO2_PICTURE_WINDOW)" \
+	  -rd png=$@ -rd size=1000,$(ECO2_BUILD)/eco_picture.log) || { tail -5 $(ECO2_BUILD)/eco_picture.log; exit 1; }
+	@grep '^picture' $(ECO2_BUILD)/eco_picture.log
+endif

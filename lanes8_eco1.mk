@@ -129,3 +129,20 @@ signoff-lanes8-eco1: lanes8-eco1-views
 	$(MAKE) --no-print-directory lanes8-eco1-pin-map
 endif
 endif
+
+ifndef ECO_START
+ifndef LAYOUT_SETTINGS
+# picture of the repair around the spare gates that it used near the sequencer and the motion store, with the
+# rerouted nets' wiring by layer (the two buffers of the picture-start bit lie further west)
+LANES8_ECO1_PICTURE_WINDOW := 228 70 264 116
+.PHONY: lanes8-eco1-picture
+lanes8-eco1-picture: doc/images/lanes8_eco1.png
+doc/images/lanes8_eco1.png: lanes8-eco1-layout scripts/eco_picture.py scripts/picture_layout.py
+	@mkdir -p $(@D)
+	$(call stream,scripts/eco_picture.py,-rd def_file=$(LANES8_ECO1_BUILD)/layout/final.def -rd "lefs=$(STREAM_LEFS)" \
+	  -rd nets=$(LANES8_ECO1_BUILD)/layout/16_lanes8_eco1.log -rd "spares=$(LANES8_ECO1_SPARES)" \
+	  -rd "window=$(LANES8_ECO1_PICTURE_WINDOW)" -rd png=$@ -rd size=1000,$(LANES8_ECO1_BUILD)/eco_picture.log) \
+	  || { tail -5 $(LANES8_ECO1_BUILD)/eco_picture.log; exit 1; }
+	@grep '^picture' $(LANES8_ECO1_BUILD)/eco_picture.log
+endif
+endif

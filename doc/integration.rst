@@ -16,9 +16,15 @@ and changes the control port's handshake and the ``ID`` value. Its figures come 
 these notes give a 1.0 figure, r12 measured the same within the rounding shown unless a sentence says otherwise, and
 the ECO's per-macro report is *Macro clock arrival and slack* of release 1.1. Its release run is recorded in *Runs*.
 
-The eight-lane derivative ``tekapo_fme_lanes8``, planned as release 2.0, is release 1.1 with eight interpolation
-lanes on an outline, grid and layout of its own. What the chip needs for it is in its own section, Eight-lane
-derivative; where that section is silent, these notes hold for it as written for 1.1.
+The eight-lane derivative ``tekapo_fme_lanes8``, release 2.0, is release 1.1 with eight interpolation lanes on an
+outline, grid and layout of its own. What the chip needs for it is in its own section, Eight-lane derivative; where
+that section is silent, these notes hold for it as written for 1.1.
+
+Releases 1.2 (``tekapo_fme_eco2``) and 2.1 (``tekapo_fme_lanes8_eco1``) repair the CTU bookkeeping of 1.1 and 2.0 by
+metal-only ECOs of their databases (*Tekapo-FME release notes*). Each keeps the outline, pins, LEF, placement, clock
+tree and supply grid of the layout that it patches, so every figure of these notes for 1.1 or 2.0 holds for it unless
+its release notes say otherwise. Their Liberty views are new, since ``pu_data[60]`` (``pic``) is now read, and the
+search engine must set that bit (Partners); ``ID`` reads 0x464D4502, as on 1.1 and 2.0.
 
 Outline and pins
 ----------------
@@ -349,7 +355,8 @@ Test mode shifts at 200 MHz with ``scan_en`` = 1. The layout flow stitches 14,03
 ``scan_in[0]`` to ``scan_in[34]`` on ``clk_core``, of up to 398 flops each, and ``scan_in[35]`` on ``clk_ctl``, of 118
 flops (r10). No chain has a lockup latch. The reset synchronizers' flops, the first stages of the request and
 acknowledge synchronizers and the spare flops are on no chain; so are the three spare flops that release 1.1 uses
-(the core-reset synchronizer of the control port and its ``abandoned`` register), which scan therefore does not test. The chain order is written to the flow's scan chain
+(the core-reset synchronizer of the control port and its ``abandoned`` register) and the one that releases 1.2 and 2.1
+add (the picture-start bit), which scan therefore does not test. The chain order is written to the flow's scan chain
 report (``build/reports/scan_chains.txt``) and is fixed by the final netlist.
 
 Partners
@@ -392,7 +399,10 @@ SPEF at SS and FF                           ``build/views/tekapo_fme_slow.spef``
 constraints of each mode                    ``build/views/tekapo_fme_func.sdc``, ``_shift.sdc``
 ==========================================  ==========================================================
 
-The LEF and Liberty views are also committed in ``views/``, and sign-off checks them against each build.
+The LEF and Liberty views are also committed in ``views/``, and sign-off checks them against each build. The same
+views of release 1.1 come from ``make eco-views`` in ``build/eco/views``, of 1.2 from ``make eco2-views`` in
+``build/eco2/views``, of 2.0 from ``make lanes8-views`` in ``build/lanes8/views`` and of 2.1 from ``make
+lanes8-eco1-views`` in ``build/lanes8_eco1/views``; 1.1 and 1.2 keep 1.0's LEF, and 2.1 keeps 2.0's.
 ``make macro-clock-report`` rebuilds the per-macro report, *Macro clock arrival and slack*, which gives the clock
 arrival, its offset from the flop mean and the setup and hold slack at each macro's pins in both modes, from sign-off's
 extraction.

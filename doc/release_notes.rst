@@ -1,6 +1,117 @@
 Tekapo-FME release notes
 ========================
 
+Releases 1.2 and 2.1
+--------------------
+
+Releases 1.2 (``tekapo_fme_eco2``) and 2.1 (``tekapo_fme_lanes8_eco1``) repair two faults in the CTU bookkeeping of
+releases 1.1 and 2.0, each by a metal-only functional ECO of its routed database. Release 1.2 passed the sign-off
+command's whole run (r23, commit ``02ce1bc``: ``SIGNOFF PASS tekapo_fme_eco2: 31 passed; not applicable: antenna,
+levels, record``, with ``rtl``) and its own checks; release 2.1 passed the command's checks in parts (r22) and its
+whole run is recorded in *Runs* (r24). Neither has had its release run on a clean checkout yet, so neither is released.
+
+What changed
+~~~~~~~~~~~~
+
+- A PU record's bit 60, ``pic``, marks the first record of a picture, and the block counts a new CTU at it (*Tekapo-FME
+  interface*, Prediction unit record; *Tekapo-FME plan*, Buffer use). Before, a CTU was counted only where a record's
+  CTU position changed, so consecutive pictures of one CTU (``PICTURE_WIDTH`` 64) were merged: later pictures were
+  scored against the first one's source and collocated motion, and the fills stopped after two CTUs. The search engine
+  must set ``pic`` (*Tekapo-FME integration notes*, Partners); a stream without it behaves as on 1.1 and 2.0.
+- A write-back of the CTU whose first PU record is being taken, at the same edge as that record or at the edge after
+  it, is held until the CTU's switch is done, as one that comes later already was (*Tekapo-FME interface*, Motion
+  write-back). Before, it was dropped with ``STATUS`` bit 2, and a dropped ``ctu_last`` left the switch two CTUs later
+  waiting for ever. It is held too where a buffer still holds an earlier CTU at the same position, complete, as in
+  pictures of one or two CTUs.
+- A write-back that no buffer takes waits up to two cycles after a PU record's transfer before it is dropped, so
+  ``motion_ready`` stays low that much longer in that case.
+
+``ID`` reads 0x464D4502, as on 1.1 and 2.0; the repair adds no register that software reads. The RTL stays frozen, and
+release 1.1's patches too: the repair is one more patch, ``eco2/rtl.patch``, applied after them to a copy in
+``build/eco2`` and, after ``lanes8/rtl.patch``, to one in ``build/lanes8_eco1``; its bench tests are in
+``eco2/bench.patch`` (*Runs*, r22). Releases 1.1 and 2.0 stay exactly buildable, and ``make`` rebuilds each final DEF
+with the md5 sum of its release record before the repair's ECO starts from it.
+
+The ECOs
+~~~~~~~~
+
+.. figure:: images/eco2.png
+
+   Release 1.2's ECO beside the sequencer and the motion store: the spare gates used (red) and the wiring of the 37
+   rerouted nets by layer (``make eco2-picture``); the two buffers of the picture-start bit lie further west.
+
+``flow/eco2.tcl`` builds the repair on the 1.1 routed database and ``flow/lanes8_eco1.tcl`` on the derivative's, from
+spare gates and rewired cells of each netlist (``flow/spare_eco.tcl`` holds their shared procedures). No cell is added,
+removed, moved or resized; the picture-start register is a spare flop that already hangs on the ``clk_core`` tree, so
+the clock tree is unchanged too, which ``[frozen]`` checks against the start DEF.
+
+===================================  ==============================================================================
+Spare cluster (1.2)                  Gates used, and what they carry
+===================================  ==============================================================================
+``spare_8_0``, ``spare_8_5``         buffer_0 of each: ``pu_data[60]`` from the west pin towards the sequencer
+``spare_5_10`` (185.0, 96.4 um)      flop: ``pic_q``; nand and inverter_0: the CTU compare gated by ``~pic_q``
+``spare_4_10`` (185.1, 79.1 um)      nand, inverter_0 and nor: ``record_taken | ctu_switch_strobe`` and its
+                                     complement with ``SWITCH_RECYCLE``
+``spare_5_11`` (202.4, 96.1 um)      mux (AO22): the buffers that hold the record's position and wait for their
+                                     ``ctu_last``; nor and inverter_0: the wait of a held record; nand: the switch's
+                                     compare
+``spare_4_11`` (202.5, 79.7 um)      inverter_0: held; nand: held without that wait, for the intake; mux (AO22): the
+                                     record's wait
+``spare_6_11`` (202.7, 113.4 um)     nand: ``record_taken | ctu_switch_strobe`` or the switch's compare
+===================================  ==============================================================================
+
+On 2.1 the same function takes 17 gates of clusters ``spare_4_14``, ``spare_4_15``, ``spare_5_14``, ``spare_5_15``
+and the buffers of ``spare_9_0`` and ``spare_9_7``; there the held signal is built case by case on the two matches,
+which arrive late, and the enable of buffer 1's fresh bits, which the derivative's netlist builds from the matches
+alone, reads the new held signal (*Runs*, r22). Release 1.2 uses 29 spare gates in all, with 1.1's 13 (3.30 um2;
+119.6 um2 stay free, 0.96% of the cell area, every row within 12.3 um of a cluster with a free gate), and 2.1 uses 17
+(1.68 um2; 0.95% free). The new flop is on no scan chain, as 1.1's three are.
+
+The repaired RTL is synthesized like 1.0 and like the derivative, as release 1.1's was, but its lane filters still
+come out otherwise, and the sign-off command's equiv check could not decide them within its budget (r22). That check
+therefore reads a netlist composed of the start layout's synthesis with the next-state logic of the sequencer's and
+the motion store's registers from the repair's synthesis (``scripts/compose_synth.py``), and its ``rtl`` check proves
+the layout against the repaired RTL itself.
+
+Figures of releases 1.2 and 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1.2's figures come from its whole run r23 and its own checks on the same build (commit ``02ce1bc``), 1.1's from r12
+and r14. Estimates are marked e.
+
+===========================================  =========================  ====================  ====================
+Figure                                       Specification              1.1 (r12, r14)        1.2 (r23)
+===========================================  =========================  ====================  ====================
+setup, func, SS / TT / FF                    no negative slack          +23.6 / +143.3 /      +24.2 / +144.7 /
+                                                                        +206.3 ps             +206.3 ps
+hold, SS / TT / FF                           no negative slack          +25.0 / +14.8 /       +25.0 / +14.8 /
+                                                                        +6.5 ps               +6.5 ps
+static IR drop, VDD / VSS                    at most 2% per rail        1.26% / 1.24% e       1.26% / 1.24% e
+power on the workload, TT                    none                       155.2 mW e            155.2 mW e
+clock insertion at the macros, SS / FF       at most 350 ps             261.3 / 164.2 ps      261.3 / 164.2 ps
+skew over flops and SRAM pins, SS / FF       at most 80 ps              59.5 / 36.0 ps e      59.5 / 36.0 ps e
+cells added, removed, resized, moved         0 each (metal-only ECO)    0, 0, 0, 0            0, 0, 0, 0
+nets rerouted                                none                       35                    37 (beside 1.1's)
+16 x 16 PU, four lanes                       at most 304 cycles         295                   295
+half-to-quarter turnaround                   at most 8 cycles           5                     5
+``rtl`` compare points on random cycles      none                       1,437 of 43,727       1,430 of 43,730
+===========================================  =========================  ====================  ====================
+
+2.1's layout figures from its ECO stage (r22): extracted setup +14.5 ps, the derivative's own worst path, hold
++7.3 ps, 37 nets rerouted, 0 router markers; its sign-off figures are in r24's record.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The release runs of 1.2 and 2.1, each on a clean checkout of one release commit under ``--release``.
+- The new flop is on no scan chain, so scan does not test the picture-start bit or its path into the CTU count.
+- The bench tests of the repair run one seed, without stalls, and put a write-back at the record's edge and the edge
+  after only; the write-back's motion reaches no result in them, so a record written into the wrong buffer shows only
+  as a later switch that waits.
+- ``ID`` does not tell 1.2 from 1.1 or 2.1 from 2.0.
+- Every limitation of 1.1 and 2.0 below stands.
+
+
 Release 2.0
 -----------
 

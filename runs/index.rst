@@ -30,6 +30,9 @@ r19    eight lanes, --release, rtl      sign-off, PASS    +15.1     0          +
 r20    2.0's release run, eight lanes   sign-off, PASS    +15.1     0          +6.5      6 tracks    0      13,886
 r21    2.0's release run, 1.0 and 1.1   sign-off, PASS    +25.6 /   0          +6.4 /    1 edge /    0      10,667 /
                                                           +23.6                +6.5      n/a                10,729
+r22    CTU bookkeeping repair, ECOs     sign-off, parts   +17.9 /   n/a        +7.2 /    n/a         0      10,636 /
+                                                          +14.5                +7.3                         13,754
+r23    1.2, whole run                   sign-off, PASS    +24.2     0          +6.5      n/a         0      10,636
 =====  ===============================  ================  ========  =========  ========  ==========  =====  ===========
 
 In r04 the first WNS and TNS are at placement and the second after routing and the ECO. In r05 the sign-off command's
@@ -54,3 +57,9 @@ hold are the sign-off command's worst setup at SS and worst hold at FF.
 r21 is the other release run of 2.0, ``make signoff`` on its own clean checkout of ``c168622``: the sign-off command
 on 1.0 and, under ``--release``, on the ECO, side by side, with every figure of r13 and r14; its first figure in
 each column is 1.0's and the second the ECO's (``r21_release.rst``).
+
+r22 to r24 are the CTU bookkeeping repair: metal-only ECOs of 1.1's layout (release 1.2, ``tekapo_fme_eco2``) and of
+the derivative's (release 2.1, ``tekapo_fme_lanes8_eco1``). In r22 WNS and hold are each ECO stage's own extraction,
+the first figure 1.2's and the second 2.1's, and cell area is the repair's own synthesis of each copy; the sign-off
+command judged them in parts there (``r22_repair.rst``). r23 is 1.2's whole run, with the sign-off command's worst
+setup at SS and worst hold at FF (``r23_eco2_signoff.rst``).

@@ -59,6 +59,36 @@ tekapo_fme_eco1,setup_slack_ns,0.023599
 tekapo_fme_eco1,synth_cells,76329
 tekapo_fme_eco1,timed_endpoints,59088
 tekapo_fme_eco1,wire_length_um,517420
+tekapo_fme_eco2,bench_cycles,15330
+tekapo_fme_eco2,bench_pu16_cycles,295
+tekapo_fme_eco2,bench_turnaround_16x16_cycles,5
+tekapo_fme_eco2,bench_turnaround_16x56_cycles,5
+tekapo_fme_eco2,bench_turnaround_16x8_cycles,5
+tekapo_fme_eco2,bench_turnaround_24x48_cycles,5
+tekapo_fme_eco2,bench_turnaround_32x40_cycles,5
+tekapo_fme_eco2,bench_turnaround_32x8_cycles,5
+tekapo_fme_eco2,bench_turnaround_40x32_cycles,5
+tekapo_fme_eco2,bench_turnaround_48x24_cycles,5
+tekapo_fme_eco2,bench_turnaround_56x16_cycles,5
+tekapo_fme_eco2,bench_turnaround_64x64_cycles,5
+tekapo_fme_eco2,bench_turnaround_64x8_cycles,5
+tekapo_fme_eco2,bench_turnaround_8x16_cycles,5
+tekapo_fme_eco2,bench_turnaround_8x56_cycles,5
+tekapo_fme_eco2,bench_turnaround_8x8_cycles,5
+tekapo_fme_eco2,bench_turnaround_cycles,5
+tekapo_fme_eco2,cell_area_um2,12518.6
+tekapo_fme_eco2,core_area_um2,46437.3
+tekapo_fme_eco2,die_area_um2,48333.9
+tekapo_fme_eco2,excepted_endpoints,2152
+tekapo_fme_eco2,exceptions,14
+tekapo_fme_eco2,hold_slack_ns,0.006458
+tekapo_fme_eco2,max_delays_ns,0.8417
+tekapo_fme_eco2,period_ns,0.8417
+tekapo_fme_eco2,power_mw,155.238
+tekapo_fme_eco2,setup_slack_ns,0.024203
+tekapo_fme_eco2,synth_cells,76567
+tekapo_fme_eco2,timed_endpoints,59090
+tekapo_fme_eco2,wire_length_um,517982
 tekapo_fme_lanes8,bench_cycles,9188
 tekapo_fme_lanes8,bench_pu16_cycles,167
 tekapo_fme_lanes8,bench_turnaround_16x16_cycles,5

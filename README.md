@@ -7,7 +7,9 @@ against a two-entry AMVP predictor list, and returns the refined quarter-sample 
 block, `tekapo_fme`, in ASAP7 at 1.188 GHz with 17 SRAM macros. The repository holds three configurations of it:
 release 1.0 with four interpolation lanes and release 1.1, a metal-only ECO of 1.0 that corrects the control port,
 both signed off; and the eight-lane derivative `tekapo_fme_lanes8`, release 1.1 with eight lanes on an outline and
-layout of its own, which gives three search passes over each 4K60 picture and is release 2.0, signed off.
+layout of its own, which gives three search passes over each 4K60 picture and is release 2.0, signed off. Releases
+1.2 and 2.1 repair the CTU bookkeeping of 1.1 and 2.0 by metal-only ECOs; they are built and judged, and their release
+runs are still to be made.
 
 ![Routed layout of the eight-lane derivative, cells by lane and unit over the macro outlines](doc/images/lanes8_layout.png)
 
@@ -41,6 +43,18 @@ PASS tekapo_fme_eco1: 32 passed; not applicable: antenna, levels` under `--relea
 passed; not applicable: frozen, antenna, levels, faults`, with r13's and r14's figures, and passed the own checks of
 both layouts; every hand-off view of 1.0 and 1.1 rebuilt with r13's sums (`runs/r21_release.rst`).
 
+Releases 1.2 (`tekapo_fme_eco2`) and 2.1 (`tekapo_fme_lanes8_eco1`) repair two faults of 1.1 and 2.0: consecutive
+pictures of one CTU were merged into one CTU, and a write-back at or right after a new CTU's first PU record was
+dropped, which a `ctu_last` record turned into a hang (`doc/release_notes.rst`). The repair is one patch of the
+patched RTL (`eco2/rtl.patch`) with its bench tests (`eco2/bench.patch`), applied to both copies; a PU record's bit 60,
+`pic`, now marks a picture's first record. Each configuration is a metal-only ECO on the routed database of the
+release that it repairs (`flow/eco2.tcl` on 1.1's, `flow/lanes8_eco1.tcl` on 2.0's), which `make` rebuilds and checks
+against its md5 sum first: 0 cells added, removed, resized or moved, 37 nets rerouted on each. On the build of commit
+`02ce1bc`, the sign-off command's whole run on 1.2 (run r23) printed `SIGNOFF PASS tekapo_fme_eco2: 31 passed; not
+applicable: antenna, levels, record` with `rtl`, and its own checks passed (`runs/r23_eco2_signoff.rst`); 2.1 passed
+the command's front, equiv, frozen and structure checks and its CI checks (run r22, `runs/r22_repair.rst`), and its
+whole run is r24. Neither has had a release run on a clean checkout, so neither is signed off as a release.
+
 ## Sign-off
 
 A release is signed off by two whole runs of the sign-off command, each on its own clean checkout of the release
@@ -50,6 +64,8 @@ commit, each started first thing in a session:
 |---|---|---|
 | `make signoff` | 1.0, and 1.1 under `--release`, side by side at two jobs each, then the own checks of both layouts | 2 h 5 min, 45.8 GB peak (r21); 2 h 59 min, 44.4 GB (r13, r14) |
 | `make signoff-lanes8` | the derivative alone under `--release` at four jobs, its hand-off views, the own checks of its layout, the equivalence of its final netlist, its mutant proofs, view sums and pin map | 3 h 9 min, 30.9 GB peak (r20); 2 h 52 min, 34.7 GB (r19) |
+| `make signoff-eco2` | release 1.2 alone under `--release`, then its own checks and view sums | not yet run as a release run; the whole run r23 took 1 h 57 min at four jobs |
+| `make signoff-lanes8-eco1` | release 2.1 alone under `--release`, then its own checks, view sums and pin map | not yet run |
 
 The two together sign off a release that holds all three configurations; each prints `SIGNOFF PASS` for its own. They
 are split because of memory and time: the machine has 47 GB, and 1.0 and 1.1 side by side already peak at 44.4 to
@@ -119,6 +135,18 @@ release bars for 1.1, with the figures and view sums of r13 and r14.
 
 Open: nothing of 1.0 or 1.1.
 
+Closed for the CTU bookkeeping repair (1.2 and 2.1): the RTL patch and its bench tests, which fail on 1.1's and 2.0's
+RTL and pass on the repair (r22); the model's picture-start bit and the regenerated vectors; the interface, plan and
+integration notes for `pic` and the write-back hold; both metal-only ECOs with their md5-checked starts, `[frozen]`
+tables and cell goals; the netlist composed for the equiv check; the Liberty views of both (the LEFs are unchanged);
+the ECO pictures (`doc/images/eco2.png`, `doc/images/lanes8_eco1.png`); 1.2's whole run r23 with its figures of record
+in `runs/signoff.csv` and its own checks; CI for both.
+
+Open for the repair: the release runs of 1.2 and 2.1 on clean checkouts, under `--release`; 2.1's whole run and figures
+of record unless r24's record says it passed; its own checks beyond those of CI. Weaknesses of the repair: the new
+flop is on no scan chain; its bench tests run one seed without stalls and at two edges only; `ID` does not tell 1.2
+from 1.1 or 2.1 from 2.0.
+
 Weaknesses: the three flops that the ECO adds are on no scan chain, so scan does not test the core-reset synchronizer,
 `abandoned`, their paths into the handshake, or the ID select; the control port's review led to two reset rules for
 the chip (a core reset of at least four `clk_ctl` cycles, `ctl_req` low in a control reset) in place of a reset
@@ -187,8 +215,9 @@ its times are upper bounds, while r20 ran alone.
 ## Tools
 
 The sign-off command `signoff` (configured in `signoff/tekapo_fme.toml` for 1.0, `signoff/tekapo_fme_eco1.toml` for
-1.1 and `signoff/tekapo_fme_lanes8.toml` for the eight-lane derivative, each with its locked limits) is the project's
-sign-off, and the project needs it installed. The synthesis, layout, simulation and equivalence tools, their versions
+1.1, `signoff/tekapo_fme_lanes8.toml` for the eight-lane derivative, `signoff/tekapo_fme_eco2.toml` for 1.2 and
+`signoff/tekapo_fme_lanes8_eco1.toml` for 2.1, each with its locked limits) is the project's sign-off, and the project
+needs it installed. The synthesis, layout, simulation and equivalence tools, their versions
 and which one runs each step are listed in `tools/README.rst`. The flow also uses OpenROAD (extraction for the
 hand-off views and the drop split), Yosys with sby (the mutant miters), Verilator, KLayout and Python 3 with docutils.
 
@@ -205,6 +234,8 @@ It runs two sides at once, each with its own log in `build/ci`:
 | 1.0 | the model's self-checks and the vectors of both lane counts against a fresh generation; the sign-off command's lock, design, bench, coverage and mutants; the flow through placement with placed timing, the floorplan and scan check and its bad cases, the outline check and the early check; equivalence of the placed netlist; scan shift and the four-state reset with their bad cases; the proofs of its four surviving mutants and their bad cases |
 | 1.1 | lock, design, bench, coverage and mutants on the patched copy; the 1.0 layout to its final DEF with the md5 check, the ECO stage, the floorplan and spare check and the route record with their bad cases, and `[frozen]` |
 | eight-lane derivative | lock, design, bench, coverage and mutants on its patched copy; its flow through placement with placed timing, the floorplan and scan check and its bad cases, the outline check and the early check; equivalence of its placed netlist; the proofs of five surviving mutants and their bad cases |
+| 1.2 | lock, design, bench, coverage, mutants and faults (the 1.1 bookkeeping planted back) on its patched copy; the repair's ECO on the 1.1 final database with the md5 check, the floorplan and spare check and the route record with their bad cases, and `[frozen]` |
+| 2.1 | the same on the derivative's copy and its final database, which CI routes for it |
 | documents | every `.rst` under `doc/` and `runs/` parsed without a warning and with every picture present, and the check's two bad cases |
 
 A fresh clone of `ec1d534` passed CI in 15 min 31 s, one of `3d34aa6` in 22 min 7 s while a whole sign-off run
@@ -237,6 +268,10 @@ bench script (`prlimit: ... Text file busy`), a race inside the command that the
 | `make lanes8-views`, `make lanes8-view-manifest`, `make lanes8-pin-map` | the derivative's hand-off views in `build/lanes8/views`, their sizes and sums, and its pin map |
 | `make lanes8-macro-clock-doc MACRO_CLOCK_RUN=rNN` | the derivative's per-macro clock report on the parasitics of its whole run, into `doc/macro_clock_lanes8.rst` |
 | `make signoff-lanes8` | the derivative's release run: views, the whole run under `--release`, own checks, equivalence, mutant proofs, view sums and pin map |
+| `make eco2-sources`, `make eco2-synth`, `make eco2-layout`, `make eco2-gds`, `make eco2-views` | release 1.2: the patched copy, its synthesis and the netlist composed for the equiv check, the repair's metal-only stage on the 1.1 final database, its GDS and hand-off views in `build/eco2` |
+| `make own-checks-eco2`, `make eco2-signoff`, `make signoff-eco2`, `make eco2-picture` | 1.2's own checks with the route record; the sign-off command's whole run on it; its release run (whole run under `--release`, own checks, view sums); `doc/images/eco2.png` |
+| `make lanes8-eco1-sources`, `make lanes8-eco1-synth`, `make lanes8-eco1-layout`, `make lanes8-eco1-gds`, `make lanes8-eco1-views` | release 2.1: the same on the derivative's copy and final database, in `build/lanes8_eco1` |
+| `make lanes8-eco1-own-checks`, `make lanes8-eco1-signoff`, `make signoff-lanes8-eco1`, `make lanes8-eco1-picture` | 2.1's own checks, whole run, release run (with its pin map) and `doc/images/lanes8_eco1.png` |
 | `make mutant-proofs-lanes8` | the proofs of the derivative's five surviving mutants on its patched copy, with their bad twins in `make mutant-proofs-lanes8-bad` |
 | `make check-docs`, `make check-docs-bad` | every `.rst` under `doc/` and `runs/` parsed without a warning, and the check seen failing on a broken table and a missing picture |
 | `python3 model/generate.py` | the test vectors in `tests/cases` from the reference model |
@@ -253,8 +288,8 @@ sign-off run checks.
 - `doc/macro_clock.rst`, `doc/macro_clock_eco1.rst`, `doc/macro_clock_lanes8.rst`: clock arrival and slack at each
   macro of 1.0, of the ECO and of the eight-lane derivative (generated).
 - `doc/design_review.rst`: review findings, their fixes and the tests that cover them.
-- `doc/release_notes.rst`: what releases 1.0, 1.1 and 2.0 hold, the ECO, how 2.0 differs from 1.1, and the known
-  limitations.
+- `doc/release_notes.rst`: what releases 1.0, 1.1, 2.0, 1.2 and 2.1 hold, the ECOs, how 2.0 differs from 1.1, and the
+  known limitations.
 - `doc/plan.rst`, section Eight-lane derivative: the derivative's outline, floorplan, cycle budget, clock tree, grid and
   scan chains.
 - `runs/index.rst`: the table of runs, with a record of each run that decided something.
