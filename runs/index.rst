@@ -33,6 +33,7 @@ r21    2.0's release run, 1.0 and 1.1   sign-off, PASS    +25.6 /   0          +
 r22    CTU bookkeeping repair, ECOs     sign-off, parts   +17.9 /   n/a        +7.2 /    n/a         0      10,636 /
                                                           +14.5                +7.3                         13,754
 r23    1.2, whole run                   sign-off, PASS    +24.2     0          +6.5      n/a         0      10,636
+r24    2.1, every check but rtl         sign-off but rtl  +14.8     0          +6.5      n/a         0      13,754
 =====  ===============================  ================  ========  =========  ========  ==========  =====  ===========
 
 In r04 the first WNS and TNS are at placement and the second after routing and the ECO. In r05 the sign-off command's
@@ -62,4 +63,5 @@ r22 to r24 are the CTU bookkeeping repair: metal-only ECOs of 1.1's layout (rele
 the derivative's (release 2.1, ``tekapo_fme_lanes8_eco1``). In r22 WNS and hold are each ECO stage's own extraction,
 the first figure 1.2's and the second 2.1's, and cell area is the repair's own synthesis of each copy; the sign-off
 command judged them in parts there (``r22_repair.rst``). r23 is 1.2's whole run, with the sign-off command's worst
-setup at SS and worst hold at FF (``r23_eco2_signoff.rst``).
+setup at SS and worst hold at FF (``r23_eco2_signoff.rst``); r24 is 2.1's sign-off command with every check but ``rtl``,
+the same figures (``r24_lanes8_eco1.rst``).

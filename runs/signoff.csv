@@ -119,3 +119,33 @@ tekapo_fme_lanes8,setup_slack_ns,0.015119
 tekapo_fme_lanes8,synth_cells,99839
 tekapo_fme_lanes8,timed_endpoints,67924
 tekapo_fme_lanes8,wire_length_um,648021
+tekapo_fme_lanes8_eco1,bench_cycles,9188
+tekapo_fme_lanes8_eco1,bench_pu16_cycles,167
+tekapo_fme_lanes8_eco1,bench_turnaround_16x16_cycles,5
+tekapo_fme_lanes8_eco1,bench_turnaround_16x56_cycles,5
+tekapo_fme_lanes8_eco1,bench_turnaround_16x8_cycles,5
+tekapo_fme_lanes8_eco1,bench_turnaround_24x48_cycles,5
+tekapo_fme_lanes8_eco1,bench_turnaround_32x40_cycles,5
+tekapo_fme_lanes8_eco1,bench_turnaround_32x8_cycles,5
+tekapo_fme_lanes8_eco1,bench_turnaround_40x32_cycles,5
+tekapo_fme_lanes8_eco1,bench_turnaround_48x24_cycles,5
+tekapo_fme_lanes8_eco1,bench_turnaround_56x16_cycles,5
+tekapo_fme_lanes8_eco1,bench_turnaround_64x64_cycles,5
+tekapo_fme_lanes8_eco1,bench_turnaround_64x8_cycles,5
+tekapo_fme_lanes8_eco1,bench_turnaround_8x16_cycles,5
+tekapo_fme_lanes8_eco1,bench_turnaround_8x56_cycles,5
+tekapo_fme_lanes8_eco1,bench_turnaround_8x8_cycles,5
+tekapo_fme_lanes8_eco1,bench_turnaround_cycles,5
+tekapo_fme_lanes8_eco1,cell_area_um2,15804.3
+tekapo_fme_lanes8_eco1,core_area_um2,52741
+tekapo_fme_lanes8_eco1,die_area_um2,54761
+tekapo_fme_lanes8_eco1,excepted_endpoints,2152
+tekapo_fme_lanes8_eco1,exceptions,14
+tekapo_fme_lanes8_eco1,hold_slack_ns,0.006537
+tekapo_fme_lanes8_eco1,max_delays_ns,0.8417
+tekapo_fme_lanes8_eco1,period_ns,0.8417
+tekapo_fme_lanes8_eco1,power_mw,162.972
+tekapo_fme_lanes8_eco1,setup_slack_ns,0.014754
+tekapo_fme_lanes8_eco1,synth_cells,100007
+tekapo_fme_lanes8_eco1,timed_endpoints,67926
+tekapo_fme_lanes8_eco1,wire_length_um,648703

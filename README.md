@@ -51,9 +51,12 @@ patched RTL (`eco2/rtl.patch`) with its bench tests (`eco2/bench.patch`), applie
 release that it repairs (`flow/eco2.tcl` on 1.1's, `flow/lanes8_eco1.tcl` on 2.0's), which `make` rebuilds and checks
 against its md5 sum first: 0 cells added, removed, resized or moved, 37 nets rerouted on each. On the build of commit
 `02ce1bc`, the sign-off command's whole run on 1.2 (run r23) printed `SIGNOFF PASS tekapo_fme_eco2: 31 passed; not
-applicable: antenna, levels, record` with `rtl`, and its own checks passed (`runs/r23_eco2_signoff.rst`); 2.1 passed
-the command's front, equiv, frozen and structure checks and its CI checks (run r22, `runs/r22_repair.rst`), and its
-whole run is r24. Neither has had a release run on a clean checkout, so neither is signed off as a release.
+applicable: antenna, levels, record` with `rtl`, and its own checks passed (`runs/r23_eco2_signoff.rst`). On the same
+build, the command's run on 2.1 with every check but `rtl` (run r24) printed `SIGNOFF PARTIAL tekapo_fme_lanes8_eco1:
+30 passed; not applicable: antenna, levels, record; not run: rtl`, and its own checks passed
+(`runs/r24_lanes8_eco1.rst`): setup +14.8 ps at SS, hold +6.5 ps at FF, drop 1.27% / 1.44%, 167 cycles a 16 x 16 PU.
+2.1's `rtl` check, its whole run and the release runs of both on clean checkouts are still to be made, so neither is
+signed off as a release.
 
 ## Sign-off
 
@@ -65,7 +68,7 @@ commit, each started first thing in a session:
 | `make signoff` | 1.0, and 1.1 under `--release`, side by side at two jobs each, then the own checks of both layouts | 2 h 5 min, 45.8 GB peak (r21); 2 h 59 min, 44.4 GB (r13, r14) |
 | `make signoff-lanes8` | the derivative alone under `--release` at four jobs, its hand-off views, the own checks of its layout, the equivalence of its final netlist, its mutant proofs, view sums and pin map | 3 h 9 min, 30.9 GB peak (r20); 2 h 52 min, 34.7 GB (r19) |
 | `make signoff-eco2` | release 1.2 alone under `--release`, then its own checks and view sums | not yet run as a release run; the whole run r23 took 1 h 57 min at four jobs |
-| `make signoff-lanes8-eco1` | release 2.1 alone under `--release`, then its own checks, view sums and pin map | not yet run |
+| `make signoff-lanes8-eco1` | release 2.1 alone under `--release`, then its own checks, view sums and pin map | not yet run; r24 without `rtl` took 1 h 3 min at four jobs, 25.0 GB peak, and 2.0's `rtl` check alone 2 h 46 min (r20) |
 
 The two together sign off a release that holds all three configurations; each prints `SIGNOFF PASS` for its own. They
 are split because of memory and time: the machine has 47 GB, and 1.0 and 1.1 side by side already peak at 44.4 to
@@ -139,11 +142,11 @@ Closed for the CTU bookkeeping repair (1.2 and 2.1): the RTL patch and its bench
 RTL and pass on the repair (r22); the model's picture-start bit and the regenerated vectors; the interface, plan and
 integration notes for `pic` and the write-back hold; both metal-only ECOs with their md5-checked starts, `[frozen]`
 tables and cell goals; the netlist composed for the equiv check; the Liberty views of both (the LEFs are unchanged);
-the ECO pictures (`doc/images/eco2.png`, `doc/images/lanes8_eco1.png`); 1.2's whole run r23 with its figures of record
-in `runs/signoff.csv` and its own checks; CI for both.
+the ECO pictures (`doc/images/eco2.png`, `doc/images/lanes8_eco1.png`); 1.2's whole run r23 and 2.1's run r24 without `rtl`, with their
+figures of record in `runs/signoff.csv`, and the own checks of both; CI for both.
 
-Open for the repair: the release runs of 1.2 and 2.1 on clean checkouts, under `--release`; 2.1's whole run and figures
-of record unless r24's record says it passed; its own checks beyond those of CI. Weaknesses of the repair: the new
+Open for the repair: 2.1's `rtl` check and whole run (r24 ran every other check, and wrote its figures of record); the
+release runs of 1.2 and 2.1 on clean checkouts, under `--release`. Weaknesses of the repair: the new
 flop is on no scan chain; its bench tests run one seed without stalls and at two edges only; `ID` does not tell 1.2
 from 1.1 or 2.1 from 2.0.
 
@@ -241,7 +244,8 @@ It runs two sides at once, each with its own log in `build/ci`:
 A fresh clone of `ec1d534` passed CI in 15 min 31 s, one of `3d34aa6` in 22 min 7 s while a whole sign-off run
 loaded the machine, one of `00ad4b5` in 16 min 43 s beside the whole run r19, one of the release commit `c168622`
 in 19 min 49 s beside a rebuild of 1.0's and 1.1's views, one of `796260d`, the record of r20, in 23 min 5 s
-alone, and one of `3e42bba`, the record of r21, in 19 min 21 s alone. One of `be0ed40` stopped in the sign-off command's own mutants check, which could not start a
+alone, one of `3e42bba`, the record of r21, in 19 min 21 s alone, and one of `a839270`, with the repair, in 36 min 35 s beside a
+whole sign-off run of 2.1. One of `be0ed40` stopped in the sign-off command's own mutants check, which could not start a
 bench script (`prlimit: ... Text file busy`), a race inside the command that the next run did not meet.
 
 | Target | Builds |
