@@ -5,11 +5,11 @@ Releases 1.2 and 2.1
 --------------------
 
 Releases 1.2 (``tekapo_fme_eco2``) and 2.1 (``tekapo_fme_lanes8_eco1``) repair two faults in the CTU bookkeeping of
-releases 1.1 and 2.0, each by a metal-only functional ECO of its routed database. Release 1.2 passed the sign-off
-command's whole run (r23, commit ``02ce1bc``: ``SIGNOFF PASS tekapo_fme_eco2: 31 passed; not applicable: antenna,
-levels, record``, with ``rtl``) and its own checks; release 2.1 passed every check of the command but ``rtl`` (r24,
-``SIGNOFF PARTIAL``, 30 passed) and its own checks. 2.1's ``rtl`` check and whole run and the release runs of both on
-clean checkouts are still to be made, so neither is released.
+releases 1.1 and 2.0, each by a metal-only functional ECO of its routed database. Both are commit ``22531ab``, signed
+off by two release runs, each on its own clean checkout of it under ``--release`` (README, Sign-off): ``make
+signoff-lanes8-eco1`` (run r25) printed ``SIGNOFF PASS tekapo_fme_lanes8_eco1: 32 passed; not applicable: antenna,
+levels``, and ``make signoff-eco2`` (run r26) printed ``SIGNOFF PASS tekapo_fme_eco2: 32 passed; not applicable:
+antenna, levels``; each then passed its own checks and view sums.
 
 What changed
 ~~~~~~~~~~~~
@@ -98,16 +98,17 @@ half-to-quarter turnaround                   at most 8 cycles           5       
 ``rtl`` compare points on random cycles      none                       1,437 of 43,727       1,430 of 43,730
 ===========================================  =========================  ====================  ====================
 
-2.1's figures come from r24, every check of the sign-off command but ``rtl``, and its own checks (commit
-``a839270``), 2.0's from r19 and r20: setup at SS / TT / FF +14.8 / +136.0 / +199.9 ps (2.0: +15.1 at SS), hold
-+21.5 / +13.4 / +6.5 ps, drop 1.27% / 1.44% e, 163.0 mW e, 167 cycles a 16 x 16 PU, turnaround 5, die 54,761 um2,
-clock insertion at the macros 272.2 / 168.3 ps, 0 cells changed and 37 nets rerouted.
+The release run r26 (commit ``22531ab``) measured every figure of 1.2 in this table again the same.
+
+2.1's figures come from its release run r25 and its own checks (commit ``22531ab``), which equal r24's, and 2.0's from
+r19 and r20: setup at SS / TT / FF +14.8 / +136.0 / +199.9 ps (2.0: +15.1 at SS), hold +21.5 / +13.4 / +6.5 ps, drop
+1.27% / 1.44% e, 163.0 mW e, 167 cycles a 16 x 16 PU, turnaround 5, die 54,761 um2, clock insertion at the macros
+272.2 / 168.3 ps, 0 cells changed and 37 nets rerouted; ``rtl`` rests 2,183 of 50,396 compare points on random cycles
+(2.0: 2,181 of 50,393).
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- 2.1's ``rtl`` check and whole run, and the release runs of 1.2 and 2.1, each on a clean checkout of one release
-  commit under ``--release``.
 - The new flop is on no scan chain, so scan does not test the picture-start bit or its path into the CTU count.
 - The bench tests of the repair run one seed, without stalls, and put a write-back at the record's edge and the edge
   after only; the write-back's motion reaches no result in them, so a record written into the wrong buffer shows only

@@ -34,6 +34,8 @@ r22    CTU bookkeeping repair, ECOs     sign-off, parts   +17.9 /   n/a        +
                                                           +14.5                +7.3                         13,754
 r23    1.2, whole run                   sign-off, PASS    +24.2     0          +6.5      n/a         0      10,636
 r24    2.1, every check but rtl         sign-off but rtl  +14.8     0          +6.5      n/a         0      13,754
+r25    2.1's release run                sign-off, PASS    +14.8     0          +6.5      n/a         0      13,754
+r26    1.2's release run                sign-off, PASS    +24.2     0          +6.5      n/a         0      10,636
 =====  ===============================  ================  ========  =========  ========  ==========  =====  ===========
 
 In r04 the first WNS and TNS are at placement and the second after routing and the ECO. In r05 the sign-off command's
@@ -64,4 +66,6 @@ the derivative's (release 2.1, ``tekapo_fme_lanes8_eco1``). In r22 WNS and hold 
 the first figure 1.2's and the second 2.1's, and cell area is the repair's own synthesis of each copy; the sign-off
 command judged them in parts there (``r22_repair.rst``). r23 is 1.2's whole run, with the sign-off command's worst
 setup at SS and worst hold at FF (``r23_eco2_signoff.rst``); r24 is 2.1's sign-off command with every check but ``rtl``,
-the same figures (``r24_lanes8_eco1.rst``).
+the same figures (``r24_lanes8_eco1.rst``). r25 and r26 are the release runs of 1.2 and 2.1, each on its own clean checkout of their
+release commit ``22531ab``: ``make signoff-lanes8-eco1`` (``r25_lanes8_eco1_release.rst``) and ``make signoff-eco2``
+(``r26_eco2_release.rst``), with the same figures.

@@ -16,7 +16,8 @@ record); the peak of used memory over the run, 45.9 GB of 48.3, fell in that tim
 
 The layout is r22's: the ECO's final DEF has md5 sum ``ec1eeb9045530bc6febddfd8b5095e95``, made by ``flow/eco2.tcl``
 from the 1.1 final DEF (``8b506502c4ca12db04dea23dcec68639``, checked by ``make``). ``record`` is not applicable under
-``--record``, and the run was not under ``--release``: the release run of 1.2 is yet to be made.
+``--record``, and the run was not under ``--release``: the release run of 1.2 was yet to be
+made (it passed later as run r26, ``r26_eco2_release.rst``).
 
 =============  ===========  =======================================================================================
 Check          Items        Figures

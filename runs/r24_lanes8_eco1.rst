@@ -15,7 +15,8 @@ lanes8-eco1-own-checks`` on the same build. It wrote 2.1's figures of record int
 Two whole runs came first. The one started at 03:40 UTC at two jobs, beside r23, was stopped at 04:27 by a memory
 guard when the machine had 2.2 GB left, after 16 checks had passed; the one started at 05:09 at four jobs, alone, was
 stopped by hand at 05:54 after 21 checks had passed, since its ``rtl`` check (9,970 s in r20) could not end within
-the session. Neither left a verdict. The derivative's ``rtl`` check, and so its whole run, is still to be made.
+the session. Neither left a verdict. The derivative's ``rtl`` check, and so its whole run, was still to be made (it
+passed later in the release run r25, ``r25_lanes8_eco1_release.rst``).
 
 The layout is r22's: final DEF md5 ``13a5052f83c311e0ae378946f9f901b0``, made by ``flow/lanes8_eco1.tcl`` from the
 derivative's final DEF (``dd0d3f2e2dd3dbad8b0a62dc21c5722c``, checked by ``make``).

@@ -8,8 +8,7 @@ block, `tekapo_fme`, in ASAP7 at 1.188 GHz with 17 SRAM macros. The repository h
 release 1.0 with four interpolation lanes and release 1.1, a metal-only ECO of 1.0 that corrects the control port,
 both signed off; and the eight-lane derivative `tekapo_fme_lanes8`, release 1.1 with eight lanes on an outline and
 layout of its own, which gives three search passes over each 4K60 picture and is release 2.0, signed off. Releases
-1.2 and 2.1 repair the CTU bookkeeping of 1.1 and 2.0 by metal-only ECOs; they are built and judged, and their release
-runs are still to be made.
+1.2 and 2.1 repair the CTU bookkeeping of 1.1 and 2.0 by metal-only ECOs, both signed off.
 
 ![Routed layout of the eight-lane derivative, cells by lane and unit over the macro outlines](doc/images/lanes8_layout.png)
 
@@ -49,33 +48,37 @@ dropped, which a `ctu_last` record turned into a hang (`doc/release_notes.rst`).
 patched RTL (`eco2/rtl.patch`) with its bench tests (`eco2/bench.patch`), applied to both copies; a PU record's bit 60,
 `pic`, now marks a picture's first record. Each configuration is a metal-only ECO on the routed database of the
 release that it repairs (`flow/eco2.tcl` on 1.1's, `flow/lanes8_eco1.tcl` on 2.0's), which `make` rebuilds and checks
-against its md5 sum first: 0 cells added, removed, resized or moved, 37 nets rerouted on each. On the build of commit
-`02ce1bc`, the sign-off command's whole run on 1.2 (run r23) printed `SIGNOFF PASS tekapo_fme_eco2: 31 passed; not
-applicable: antenna, levels, record` with `rtl`, and its own checks passed (`runs/r23_eco2_signoff.rst`). On the same
-build, the command's run on 2.1 with every check but `rtl` (run r24) printed `SIGNOFF PARTIAL tekapo_fme_lanes8_eco1:
-30 passed; not applicable: antenna, levels, record; not run: rtl`, and its own checks passed
-(`runs/r24_lanes8_eco1.rst`): setup +14.8 ps at SS, hold +6.5 ps at FF, drop 1.27% / 1.44%, 167 cycles a 16 x 16 PU.
-2.1's `rtl` check, its whole run and the release runs of both on clean checkouts are still to be made, so neither is
-signed off as a release.
+against its md5 sum first: 0 cells added, removed, resized or moved, 37 nets rerouted on each. Releases 1.2 and 2.1
+are commit `22531ab`, signed off by two release runs, each on its own clean checkout of it. `make signoff-lanes8-eco1`
+(run r25) printed `SIGNOFF PASS tekapo_fme_lanes8_eco1: 32 passed; not applicable: antenna, levels` under
+`--release`, with `rtl`, and passed the own checks, view sums and pin map (`runs/r25_lanes8_eco1_release.rst`): setup
++14.8 ps at SS, hold +6.5 ps at FF, drop 1.27% / 1.44%, 167 cycles a 16 x 16 PU. `make signoff-eco2` (run r26)
+printed `SIGNOFF PASS tekapo_fme_eco2: 32 passed; not applicable: antenna, levels` under `--release`, with `rtl`, and
+passed the own checks and view sums (`runs/r26_eco2_release.rst`): setup +24.2 ps at SS, hold +6.5 ps at FF, drop
+1.26% / 1.24%, 295 cycles a 16 x 16 PU. Their figures of record come from
+the whole run r23 (1.2, commit `02ce1bc`, `runs/r23_eco2_signoff.rst`) and from r24 (2.1, every check but `rtl`,
+commit `a839270`, `runs/r24_lanes8_eco1.rst`), which the release runs met.
 
 ## Sign-off
 
-A release is signed off by two whole runs of the sign-off command, each on its own clean checkout of the release
-commit, each started first thing in a session:
+A release is signed off by whole runs of the sign-off command, each on its own clean checkout of the release commit,
+each started first thing in a session: the first two below for releases 1.0, 1.1 and 2.0, the last two for 1.2 and
+2.1:
 
 | Target | Configurations | Time and memory |
 |---|---|---|
 | `make signoff` | 1.0, and 1.1 under `--release`, side by side at two jobs each, then the own checks of both layouts | 2 h 5 min, 45.8 GB peak (r21); 2 h 59 min, 44.4 GB (r13, r14) |
 | `make signoff-lanes8` | the derivative alone under `--release` at four jobs, its hand-off views, the own checks of its layout, the equivalence of its final netlist, its mutant proofs, view sums and pin map | 3 h 9 min, 30.9 GB peak (r20); 2 h 52 min, 34.7 GB (r19) |
-| `make signoff-eco2` | release 1.2 alone under `--release`, then its own checks and view sums | not yet run as a release run; the whole run r23 took 1 h 57 min at four jobs |
-| `make signoff-lanes8-eco1` | release 2.1 alone under `--release`, then its own checks, view sums and pin map | not yet run; r24 without `rtl` took 1 h 3 min at four jobs, 25.0 GB peak, and 2.0's `rtl` check alone 2 h 46 min (r20) |
+| `make signoff-eco2` | release 1.2 alone under `--release`, then its own checks and view sums | 1 h 44 min, 32.3 GB peak (r26, at four jobs: `ECO2_SIGNOFF_JOBS=4`) |
+| `make signoff-lanes8-eco1` | release 2.1 alone under `--release` at four jobs, then its own checks, view sums and pin map | 2 h 57 min, 29.9 GB peak (r25) |
 
-The two together sign off a release that holds all three configurations; each prints `SIGNOFF PASS` for its own. They
-are split because of memory and time: the machine has 47 GB, and 1.0 and 1.1 side by side already peak at 44.4 to
+Each pair signs off the configurations of its releases; each run prints `SIGNOFF PASS` for its own. The runs are
+split because of memory and time: the machine has 47 GB, and 1.0 and 1.1 side by side already peak at 44.4 to
 45.8 GB, so the derivative's run (30.9 GB at its peak in r20, 34.7 GB in r19) cannot join them; one after the other
 they take 5 h 14 min to 6 h 8 min (r21 or r13 and r14, then r20), close to or more than the six hours that a session
-may spend before it lands. Commits after a
-release commit hold only the records of its runs.
+may spend before it lands. The two runs of the repair cannot run side by side either (29.9 GB at 2.1's peak in r25,
+32.3 GB at 1.2's in r26). Commits after a release commit hold only the records of its
+runs.
 
 ## Targets
 
@@ -143,10 +146,10 @@ RTL and pass on the repair (r22); the model's picture-start bit and the regenera
 integration notes for `pic` and the write-back hold; both metal-only ECOs with their md5-checked starts, `[frozen]`
 tables and cell goals; the netlist composed for the equiv check; the Liberty views of both (the LEFs are unchanged);
 the ECO pictures (`doc/images/eco2.png`, `doc/images/lanes8_eco1.png`); 1.2's whole run r23 and 2.1's run r24 without `rtl`, with their
-figures of record in `runs/signoff.csv`, and the own checks of both; CI for both.
+figures of record in `runs/signoff.csv`, and the own checks of both; CI for both; the release runs r25 (2.1, with its
+first `rtl` check) and r26 (1.2) on clean checkouts of `22531ab`, under `--release`.
 
-Open for the repair: 2.1's `rtl` check and whole run (r24 ran every other check, and wrote its figures of record); the
-release runs of 1.2 and 2.1 on clean checkouts, under `--release`. Weaknesses of the repair: the new
+Open for the repair: nothing of its deliverables. Weaknesses of the repair: the new
 flop is on no scan chain; its bench tests run one seed without stalls and at two edges only; `ID` does not tell 1.2
 from 1.1 or 2.1 from 2.0.
 
@@ -244,8 +247,9 @@ It runs two sides at once, each with its own log in `build/ci`:
 A fresh clone of `ec1d534` passed CI in 15 min 31 s, one of `3d34aa6` in 22 min 7 s while a whole sign-off run
 loaded the machine, one of `00ad4b5` in 16 min 43 s beside the whole run r19, one of the release commit `c168622`
 in 19 min 49 s beside a rebuild of 1.0's and 1.1's views, one of `796260d`, the record of r20, in 23 min 5 s
-alone, one of `3e42bba`, the record of r21, in 19 min 21 s alone, and one of `a839270`, with the repair, in 36 min 35 s beside a
-whole sign-off run of 2.1. One of `be0ed40` stopped in the sign-off command's own mutants check, which could not start a
+alone, one of `3e42bba`, the record of r21, in 19 min 21 s alone, one of `a839270`, with the repair, in 36 min 35 s beside a
+whole sign-off run of 2.1, and one of the repair's release commit `22531ab` in 29 min 3 s beside the `rtl` check of its
+release run r25. One of `be0ed40` stopped in the sign-off command's own mutants check, which could not start a
 bench script (`prlimit: ... Text file busy`), a race inside the command that the next run did not meet.
 
 | Target | Builds |
