@@ -249,7 +249,7 @@ loaded the machine, one of `00ad4b5` in 16 min 43 s beside the whole run r19, on
 in 19 min 49 s beside a rebuild of 1.0's and 1.1's views, one of `796260d`, the record of r20, in 23 min 5 s
 alone, one of `3e42bba`, the record of r21, in 19 min 21 s alone, one of `a839270`, with the repair, in 36 min 35 s beside a
 whole sign-off run of 2.1, and one of the repair's release commit `22531ab` in 29 min 3 s beside the `rtl` check of its
-release run r25. One of `be0ed40` stopped in the sign-off command's own mutants check, which could not start a
+release run r25, and one of `c542d50`, the records of r25 and r26, in 31 min 31 s alone. One of `be0ed40` stopped in the sign-off command's own mutants check, which could not start a
 bench script (`prlimit: ... Text file busy`), a race inside the command that the next run did not meet.
 
 | Target | Builds |
